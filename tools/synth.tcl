@@ -1,0 +1,45 @@
+# Synthesis of mxiq with gatesyn, driven by the variables of tools.mk
+
+set threads $::env(SYNTH_THREADS)
+set_thread_count $threads
+
+# Libraries
+# LVT and RVT only: the specification caps SLVT at 28% of cells, and LVT alone is fast enough at 1.111 ns.
+foreach lib $::env(SYNTH_LIBS) {
+  read_liberty $lib
+}
+set_dont_use $::env(SYNTH_DONT_USE)
+set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
+
+# Registers stay as written
+# Constant, equal or complementary registers would otherwise be joined or inverted, which the sign-off RTL
+# check and equivalence can't follow.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Sources
+read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_RTL)
+if {$::env(SYNTH_KEEP_UNITS) ne ""} {
+  set_keep_hierarchy {*}$::env(SYNTH_KEEP_UNITS)
+}
+link_design $::env(SYNTH_TOP)
+
+# The collar observation flops have no reader but scan, which is stitched only in layout.
+set_dont_touch [get_cells -hierarchical *obs_q*]
+
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+synthesize -effort medium
+
+# Reports
+set reports $::env(SYNTH_REPORTS)
+file mkdir $reports
+report_cell_usage > $reports/cells.rpt
+report_design_area > $reports/area.rpt
+report_checks -path_count 20 -format end > $reports/endpoints.rpt
+report_checks -path_count 5 > $reports/paths.rpt
+report_wns > $reports/wns.rpt
+report_tns > $reports/tns.rpt
+
+write_netlist -flat $::env(SYNTH_NETLIST)
