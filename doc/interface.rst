@@ -156,6 +156,8 @@ every checkpoint taken at the same dispatch as that of ``t`` or later are freed.
 
 The core keeps these rules, and the testbench checks them:
 
+* Every instruction dispatched after the first carrier of a tag also carries that tag until the tag resolves, because
+  it is younger than the branch.
 * A dispatched mask never holds a tag whose branch has already resolved. The core may give a tag to a new branch from
   the cycle after its resolution, and a later dispatch may then carry it.
 * While ``disp_valid`` is high and ``disp_ready`` low, the core clears a resolved tag from the waiting word's mask, or

@@ -129,7 +129,6 @@ module mxiq #(
   logic [PTW-1:0] wake0_tile;
   logic wake1_valid;
   logic [PTW-1:0] wake1_tile;
-  logic [NUM_BANKS-1:0] busy_banks;
 
   // Sequencer to tile register file
   logic [NUM_BANKS-1:0] bank_ce;
@@ -239,7 +238,6 @@ module mxiq #(
     .wake0_tile     (wake0_tile),
     .wake1_valid    (wake1_valid),
     .wake1_tile     (wake1_tile),
-    .busy_banks     (busy_banks),
     .ren_valid      (ren_valid),
     .ren_kind       (ren_kind),
     .ren_rob        (ren_rob),
@@ -333,7 +331,6 @@ module mxiq #(
     .wake0_tile       (wake0_tile),
     .wake1_valid      (wake1_valid),
     .wake1_tile       (wake1_tile),
-    .busy_banks       (busy_banks),
     .bank_ce          (bank_ce),
     .bank_we          (bank_we),
     .bank_addr        (bank_addr),

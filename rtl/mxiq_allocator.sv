@@ -1,4 +1,4 @@
-// Destination allocator, bank rotation with a preference for idle banks
+// Destination allocator, bank rotation that steers clear of the banks of neighbouring instructions
 
 module mxiq_allocator #(
   parameter int NUM_BANKS = 8,

@@ -40,6 +40,10 @@ module mxiq_bist #(
   // The collars see an access four edges after it leaves here, so we wait eight to be safe
   localparam logic [3:0] DRAIN_CYCLES = 4'd8;
 
+  // bist_active passes two more registers before it reaches the collar muxes. We drop it this many drain cycles
+  // before the end, so that every collar is back on the functional path before busy falls and dispatch reopens.
+  localparam logic [3:0] ACTIVE_END = 4'd2;
+
   typedef enum logic [1:0] {
     IDLE,
     CLEAR,
@@ -194,7 +198,7 @@ module mxiq_bist #(
       ebit_q <= 1'b0;
       clear_q <= 1'b0;
     end else begin
-      active_q <= busy_q;
+      active_q <= busy_q && !(state_q == DRAIN && drain_q <= ACTIVE_END);
       clear_q <= state_q == CLEAR;
       ce_q <= state_q == MARCH;
       we_q <= state_q == MARCH && op_write;

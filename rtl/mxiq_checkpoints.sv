@@ -16,6 +16,7 @@ module mxiq_checkpoints #(
   input  logic [TAGS-1:0]                  take,
   input  logic [ARCH_TILES-1:0][PTW-1:0]   map,
   input  logic [IW:0]                      log_tail,
+  input  logic [IW:0]                      alloc_count,
 
   // Resolution bus
   input  logic                             res_valid,
@@ -27,16 +28,19 @@ module mxiq_checkpoints #(
   output logic [TAGS-1:0]                  valid,
   output logic                             restore,
   output logic [ARCH_TILES-1:0][PTW-1:0]   restore_map,
-  output logic [IW:0]                      restore_start
+  output logic [IW:0]                      restore_start,
+  output logic [IW:0]                      restore_alloc_count
 );
 
   logic [TAGS-1:0][ARCH_TILES-1:0][PTW-1:0] map_q;
   logic [TAGS-1:0][IW:0]                    start_q;
+  logic [TAGS-1:0][IW:0]                    alloc_count_q;
   logic [TAGS-1:0]                          squashed;
 
   assign restore = res_valid & res_mispredict & valid[res_tag];
   assign restore_map = map_q[res_tag];
   assign restore_start = start_q[res_tag];
+  assign restore_alloc_count = alloc_count_q[res_tag];
 
   // A checkpoint whose first instruction is squashed goes with it. This covers the resolved tag itself and every
   // tag that first showed at the same dispatch or later.
@@ -67,6 +71,7 @@ module mxiq_checkpoints #(
       if (take[j]) begin
         map_q[j] <= map;
         start_q[j] <= log_tail;
+        alloc_count_q[j] <= alloc_count;
       end
     end
   end

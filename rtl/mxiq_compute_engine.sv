@@ -52,9 +52,7 @@ module mxiq_compute_engine #(
   output logic [PTW-1:0]       writer_dst,
   output logic [6:0]           writer_rob,
   output logic [15:0]          writer_mask,
-  output logic [5:0]           writer_age,
-
-  output logic [NUM_BANKS-1:0] busy_banks
+  output logic [5:0]           writer_age
 );
 
   // Active operation
@@ -194,25 +192,6 @@ module mxiq_compute_engine #(
       wait_age <= iss_age;
     end else begin
       wait_mask <= wait_mask & ~res_clear;
-    end
-  end
-
-  // Banks in use
-  always_comb begin
-    busy_banks = '0;
-    if (act_valid) begin
-      busy_banks[act_srca[PTW-1:2]] = 1'b1;
-      busy_banks[act_dst[PTW-1:2]] = 1'b1;
-      if (act_b_used) begin
-        busy_banks[act_srcb[PTW-1:2]] = 1'b1;
-      end
-    end
-    if (wait_valid) begin
-      busy_banks[wait_srca[PTW-1:2]] = 1'b1;
-      busy_banks[wait_dst[PTW-1:2]] = 1'b1;
-      if (wait_b_used) begin
-        busy_banks[wait_srcb[PTW-1:2]] = 1'b1;
-      end
     end
   end
 

@@ -1,25 +1,30 @@
-// Free list of physical tiles, one bit a tile
+// Free list of physical tiles, one bit a tile, and their count
 
 module mxiq_free_list #(
   parameter int NUM_BANKS = 8,
-  localparam int PT = 4 * NUM_BANKS
+  localparam int PT = 4 * NUM_BANKS,
+  localparam int PTW = $clog2(PT)
 ) (
   input  logic          clk,
   input  logic          rst,
   input  logic [PT-1:0] take,
   input  logic [PT-1:0] give_back,
+  input  logic          take_one,
+  input  logic          commit_one,
+  input  logic [PTW:0]  squash_count,
   output logic [PT-1:0] free,
-  output logic          free_one,
-  output logic          free_two
+  output logic          next_above_reserve,
+  output logic          next_above_reserve_one
 );
 
   import mxiq_pkg::*;
 
-  logic [PT-1:0]                  reset_free;
-  logic [PT-1:0]                  free_next;
-  logic [NUM_BANKS-1:0]           bank_one;
-  logic [NUM_BANKS-1:0]           bank_two;
-  logic [NUM_BANKS*NUM_BANKS-1:0] bank_pairs;
+  // Tiles kept free for the allocator's choice of bank
+  localparam int RESERVE = NUM_BANKS + 1;
+
+  logic [PT-1:0] reset_free;
+  logic [PTW:0]  count;
+  logic [PTW:0]  count_next;
 
   // Tiles of the reset map are held
   always_comb begin
@@ -29,36 +34,29 @@ module mxiq_free_list #(
     end
   end
 
-  assign free_next = (free & ~take) | give_back;
-
-  // One and two free tiles
-  // Counted on the next state and registered, so that dispatch ready comes almost straight from flops. The count
-  // goes per bank and then over pairs of banks, with no adder.
-  always_comb begin
-    bank_pairs = '0;
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      bank_one[b] = |free_next[4*b +: 4];
-      bank_two[b] = (free_next[4*b] & free_next[4*b+1]) | (free_next[4*b+2] & free_next[4*b+3])
-                  | ((free_next[4*b] | free_next[4*b+1]) & (free_next[4*b+2] | free_next[4*b+3]));
-    end
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      for (int c = b + 1; c < NUM_BANKS; c++) begin
-        bank_pairs[b*NUM_BANKS+c] = bank_one[b] & bank_one[c];
-      end
-    end
-  end
-
-  // The reset map leaves at least 16 tiles free
   always_ff @(posedge clk) begin
     if (rst) begin
       free <= reset_free;
-      free_one <= 1'b1;
-      free_two <= 1'b1;
     end else begin
-      free <= free_next;
-      free_one <= |bank_one;
-      free_two <= (|bank_two) | (|bank_pairs);
+      free <= (free & ~take) | give_back;
     end
   end
+
+  // Count of free tiles
+  // It is kept from the events rather than counted from the bits, because the squash and the allocation would
+  // otherwise both sit in front of a 32-bit population count on the way to the dispatch ready register.
+  assign count_next = count - (PTW+1)'(take_one) + (PTW+1)'(commit_one) + squash_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count <= (PTW+1)'(PT - ARCH_TILES);
+    end else begin
+      count <= count_next;
+    end
+  end
+
+  // Reserve flags for the next cycle, for the dispatch ready register
+  assign next_above_reserve = count_next > (PTW+1)'(RESERVE);
+  assign next_above_reserve_one = count_next > (PTW+1)'(RESERVE + 1);
 
 endmodule

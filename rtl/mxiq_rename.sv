@@ -37,12 +37,11 @@ module mxiq_rename #(
   input  logic                 rob_cmt_valid,
   output logic                 rob_cmt_ready,
 
-  // Wakeups and engine banks from the sequencer
+  // Wakeups from the sequencer
   input  logic                 wake0_valid,
   input  logic [PTW-1:0]       wake0_tile,
   input  logic                 wake1_valid,
   input  logic [PTW-1:0]       wake1_tile,
-  input  logic [NUM_BANKS-1:0] busy_banks,
 
   // Issue queue
   output logic                 ren_valid,
@@ -75,6 +74,7 @@ module mxiq_rename #(
   logic                               stage_b_used;
   logic [59:0]                        stage_op;
   logic                               disp_fire;
+  logic                               next_needs_dst;
 
   logic [TAGS-1:0]                    tag_clear;
   logic [TAGS-1:0]                    tag_kill;
@@ -83,7 +83,6 @@ module mxiq_rename #(
   logic                               uses_a;
   logic                               uses_b;
   logic                               needs_dst;
-  logic                               stage_needs_dst;
   logic                               allocate;
 
   logic [ARCH_TILES-1:0][PTW-1:0]     map_q;
@@ -91,11 +90,14 @@ module mxiq_rename #(
   logic [PTW-1:0]                     tile_a;
   logic [PTW-1:0]                     tile_b;
   logic [PTW-1:0]                     tile_old;
+  logic [NUM_BANKS-1:0]               source_banks;
+  logic [NUM_BANKS-1:0]               own_banks;
+  logic [NUM_BANKS-1:0]               previous_banks;
   logic [NUM_BANKS-1:0]               avoid_banks;
 
   logic [PT-1:0]                      free;
-  logic                               free_one;
-  logic                               free_two;
+  logic                               next_above_reserve;
+  logic                               next_above_reserve_one;
   logic [PT-1:0]                      alloc_onehot;
   logic [PT-1:0]                      alloc_taken;
   logic [PTW-1:0]                     alloc_tile;
@@ -103,10 +105,11 @@ module mxiq_rename #(
   logic                               ready_b;
 
   logic [IW:0]                        log_tail;
-  logic                               log_space_one;
-  logic                               log_space_two;
+  logic                               log_next_space_one;
+  logic                               log_next_space_two;
   logic                               commit;
   logic [PT-1:0]                      commit_release;
+  logic                               commit_has_old;
   logic [LOG_DEPTH-1:0]               squash_range;
   logic [PT-1:0]                      squash_release;
 
@@ -115,23 +118,44 @@ module mxiq_rename #(
   logic                               restore;
   logic [ARCH_TILES-1:0][PTW-1:0]     restore_map;
   logic [IW:0]                        restore_start;
+  logic [IW:0]                        restore_alloc_count;
+  logic [IW:0]                        alloc_count;
+  logic [PTW:0]                       squash_count;
 
   // BIST holds the functional logic in reset
   assign hold = rst | bist_busy;
 
   // Port readies
-  // Dispatch is judged from registered state alone, counting the instruction now in rename, and asks for a free
-  // tile whatever the kind of the word offered. The queue needs no check of its own, because every entry in it
-  // also holds a log entry and both are 32 deep.
-  assign stage_needs_dst = stage_valid & ((stage_kind == KIND_COMPUTE) | (stage_kind == KIND_LOAD));
-  assign disp_ready = ~hold
-                    & (stage_valid ? log_space_two : log_space_one)
-                    & (stage_needs_dst ? free_two : free_one);
+  // disp_ready and rob_cmt_ready come straight from flops to meet the input budgets. The dispatch ready is worked
+  // out a cycle early from the next state of the log and the free list, with the word taken this cycle as the
+  // instruction in rename, so it keeps the tile reserve whatever the kind of the word offered next. The queue needs
+  // no check of its own, because every entry in it also holds a log entry and both are 32 deep.
   assign br_ready = ~hold;
-  assign rob_cmt_ready = ~hold;
 
-  assign disp_fire = disp_valid & disp_ready;
-  assign commit = rob_cmt_valid & rob_cmt_ready;
+  assign disp_fire = disp_valid & disp_ready & ~hold;
+  assign next_needs_dst = disp_fire & ((disp_data[1:0] == KIND_COMPUTE) | (disp_data[1:0] == KIND_LOAD));
+
+  always_ff @(posedge clk) begin
+    if (hold) begin
+      disp_ready <= 1'b0;
+      rob_cmt_ready <= 1'b0;
+    end else begin
+      disp_ready <= (disp_fire ? log_next_space_two : log_next_space_one)
+                  & (next_needs_dst ? next_above_reserve_one : next_above_reserve);
+      rob_cmt_ready <= 1'b1;
+    end
+  end
+
+  // Commit register
+  // The log pops and frees the old tile one cycle after the handshake. A mispredict in that cycle never covers the
+  // committed instruction, because the ROB commits only once all its branches have resolved.
+  always_ff @(posedge clk) begin
+    if (hold) begin
+      commit <= 1'b0;
+    end else begin
+      commit <= rob_cmt_valid & rob_cmt_ready;
+    end
+  end
 
   // Dispatch register
   always_ff @(posedge clk) begin
@@ -194,15 +218,37 @@ module mxiq_rename #(
   assign tile_old = map_q[stage_dst];
 
   // Banks to avoid for the new tile
+  // These are the sources' banks and every bank of the instruction renamed before this one, which will most likely
+  // run beside it in the engines.
   always_comb begin
-    avoid_banks = busy_banks;
+    source_banks = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
       if (uses_a && (tile_a[PTW-1:2] == BANK_FIELD'(b))) begin
-        avoid_banks[b] = 1'b1;
+        source_banks[b] = 1'b1;
       end
       if (uses_b && (tile_b[PTW-1:2] == BANK_FIELD'(b))) begin
-        avoid_banks[b] = 1'b1;
+        source_banks[b] = 1'b1;
       end
+    end
+  end
+
+  assign avoid_banks = source_banks | previous_banks;
+
+  always_comb begin
+    own_banks = source_banks;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (allocate && (alloc_tile[PTW-1:2] == BANK_FIELD'(b))) begin
+        own_banks[b] = 1'b1;
+      end
+    end
+  end
+
+  // A squash leaves this register alone
+  always_ff @(posedge clk) begin
+    if (hold) begin
+      previous_banks <= '0;
+    end else if (go) begin
+      previous_banks <= own_banks;
     end
   end
 
@@ -223,13 +269,16 @@ module mxiq_rename #(
   mxiq_free_list #(
     .NUM_BANKS (NUM_BANKS)
   ) u_free_list (
-    .clk       (clk),
-    .rst       (hold),
-    .take      (alloc_taken),
-    .give_back (commit_release | squash_release),
-    .free      (free),
-    .free_one  (free_one),
-    .free_two  (free_two)
+    .clk                    (clk),
+    .rst                    (hold),
+    .take                   (alloc_taken),
+    .give_back              (commit_release | squash_release),
+    .take_one               (allocate),
+    .commit_one             (commit_has_old),
+    .squash_count           (squash_count),
+    .free                   (free),
+    .next_above_reserve     (next_above_reserve),
+    .next_above_reserve_one (next_above_reserve_one)
   );
 
   mxiq_scoreboard #(
@@ -258,10 +307,11 @@ module mxiq_rename #(
     .new_tile       (alloc_tile),
     .old_tile       (tile_old),
     .tail           (log_tail),
-    .space_one      (log_space_one),
-    .space_two      (log_space_two),
+    .next_space_one (log_next_space_one),
+    .next_space_two (log_next_space_two),
     .commit         (commit),
     .commit_release (commit_release),
+    .commit_has_old (commit_has_old),
     .squash         (restore),
     .squash_start   (restore_start),
     .squash_range   (squash_range),
@@ -275,20 +325,36 @@ module mxiq_rename #(
   mxiq_checkpoints #(
     .NUM_BANKS (NUM_BANKS)
   ) u_checkpoints (
-    .clk            (clk),
-    .rst            (hold),
-    .take           (ckpt_take),
-    .map            (map_q),
-    .log_tail       (log_tail),
-    .res_valid      (res_valid),
-    .res_mispredict (res_mispredict),
-    .res_tag        (res_tag),
-    .squash_range   (squash_range),
-    .valid          (ckpt_valid),
-    .restore        (restore),
-    .restore_map    (restore_map),
-    .restore_start  (restore_start)
+    .clk                 (clk),
+    .rst                 (hold),
+    .take                (ckpt_take),
+    .map                 (map_q),
+    .log_tail            (log_tail),
+    .alloc_count         (alloc_count),
+    .res_valid           (res_valid),
+    .res_mispredict      (res_mispredict),
+    .res_tag             (res_tag),
+    .squash_range        (squash_range),
+    .valid               (ckpt_valid),
+    .restore             (restore),
+    .restore_map         (restore_map),
+    .restore_start       (restore_start),
+    .restore_alloc_count (restore_alloc_count)
   );
+
+  // Allocations since reset, wrapping
+  // A checkpoint keeps the count of its dispatch, so the difference is the number of tiles that a squash returns.
+  always_ff @(posedge clk) begin
+    if (hold) begin
+      alloc_count <= '0;
+    end else if (restore) begin
+      alloc_count <= restore_alloc_count;
+    end else if (allocate) begin
+      alloc_count <= alloc_count + 1'b1;
+    end
+  end
+
+  assign squash_count = restore ? (PTW+1)'(alloc_count - restore_alloc_count) : '0;
 
   // Map table
   // Architectural tile a starts in bank a mod NUM_BANKS, so a steady kernel begins spread over the banks.

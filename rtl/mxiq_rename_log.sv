@@ -16,12 +16,13 @@ module mxiq_rename_log #(
   input  logic [PTW-1:0]   new_tile,
   input  logic [PTW-1:0]   old_tile,
   output logic [IW:0]      tail,
-  output logic             space_one,
-  output logic             space_two,
+  output logic             next_space_one,
+  output logic             next_space_two,
 
   // Commit
   input  logic             commit,
   output logic [PT-1:0]    commit_release,
+  output logic             commit_has_old,
 
   // Squash back to a checkpoint
   input  logic             squash,
@@ -60,18 +61,17 @@ module mxiq_rename_log #(
 
   assign count_next = tail_next - head_next;
 
-  // Space flags are taken from the next state and registered, for the dispatch ready
+  // Space in the next cycle, for the dispatch ready register
+  assign next_space_one = ~count_next[IW];
+  assign next_space_two = ~count_next[IW] & ~(&count_next[IW-1:0]);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       head <= '0;
       tail <= '0;
-      space_one <= 1'b1;
-      space_two <= 1'b1;
     end else begin
       head <= head_next;
       tail <= tail_next;
-      space_one <= ~count_next[IW];
-      space_two <= ~count_next[IW] & ~(&count_next[IW-1:0]);
     end
   end
 
@@ -85,9 +85,11 @@ module mxiq_rename_log #(
   end
 
   // Old tile of the committing instruction
+  assign commit_has_old = pop & has_dst_q[head[IW-1:0]];
+
   always_comb begin
     commit_release = '0;
-    if (pop && has_dst_q[head[IW-1:0]]) begin
+    if (commit_has_old) begin
       commit_release[old_q[head[IW-1:0]]] = 1'b1;
     end
   end

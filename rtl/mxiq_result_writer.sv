@@ -43,9 +43,7 @@ module mxiq_result_writer #(
   output logic [6:0]           cpl_rob,
   output logic [15:0]          cpl_mask,
   output logic                 wake_valid,
-  output logic [PTW-1:0]       wake_tile,
-
-  output logic [NUM_BANKS-1:0] busy_banks
+  output logic [PTW-1:0]       wake_tile
 );
 
   localparam int QW = $clog2(DEPTH);
@@ -192,15 +190,5 @@ module mxiq_result_writer #(
   end
 
   assign wake_valid = wake_pending && !(|(wake_mask & res_kill));
-
-  // Banks in use
-  always_comb begin
-    busy_banks = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (entry_valid[i]) begin
-        busy_banks[entry_dst[i][PTW-1:2]] = 1'b1;
-      end
-    end
-  end
 
 endmodule

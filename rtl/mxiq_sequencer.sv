@@ -35,12 +35,11 @@ module mxiq_sequencer #(
   input  logic                      iss_b_used,
   input  logic [5:0]                iss_age,
 
-  // Rename and allocator
+  // Wakeups to rename and the queue
   output logic                      wake0_valid,
   output logic [PTW-1:0]            wake0_tile,
   output logic                      wake1_valid,
   output logic [PTW-1:0]            wake1_tile,
-  output logic [NUM_BANKS-1:0]      busy_banks,
 
   // Tile register file
   output logic [NUM_BANKS-1:0]      bank_ce,
@@ -164,11 +163,6 @@ module mxiq_sequencer #(
   logic [3:0][15:0]     cpl_mask;
   logic [2:0]           cpl_room;
 
-  logic [NUM_BANKS-1:0] compute_busy;
-  logic [NUM_BANKS-1:0] writer_busy;
-  logic [NUM_BANKS-1:0] load_busy;
-  logic [NUM_BANKS-1:0] store_busy;
-
   logic                 mu_op_valid_raw;
   logic                 mu_res_ready_raw;
   logic                 ld_ready_raw;
@@ -213,8 +207,7 @@ module mxiq_sequencer #(
     .writer_dst  (writer_dst),
     .writer_rob  (writer_rob),
     .writer_mask (writer_mask),
-    .writer_age  (writer_age),
-    .busy_banks  (compute_busy)
+    .writer_age  (writer_age)
   );
 
   mxiq_load_engine #(
@@ -245,8 +238,7 @@ module mxiq_sequencer #(
     .cpl_rob     (cpl_rob[1]),
     .cpl_mask    (cpl_mask[1]),
     .wake_valid  (wake1_valid),
-    .wake_tile   (wake1_tile),
-    .busy_banks  (load_busy)
+    .wake_tile   (wake1_tile)
   );
 
   mxiq_store_engine #(
@@ -275,8 +267,7 @@ module mxiq_sequencer #(
     .cpl_room    (cpl_room[2]),
     .cpl_push    (cpl_push[2]),
     .cpl_rob     (cpl_rob[2]),
-    .cpl_mask    (cpl_mask[2]),
-    .busy_banks  (store_busy)
+    .cpl_mask    (cpl_mask[2])
   );
 
   mxiq_result_writer #(
@@ -306,8 +297,7 @@ module mxiq_sequencer #(
     .cpl_rob      (cpl_rob[0]),
     .cpl_mask     (cpl_mask[0]),
     .wake_valid   (wake0_valid),
-    .wake_tile    (wake0_tile),
-    .busy_banks   (writer_busy)
+    .wake_tile    (wake0_tile)
   );
 
   // Illegal instructions complete at once
@@ -416,14 +406,5 @@ module mxiq_sequencer #(
   assign ld_ready = ld_ready_raw && !bist_busy;
   assign st_valid = st_valid_raw && !bist_busy;
   assign rob_cpl_valid = rob_cpl_valid_raw && !bist_busy;
-
-  // Banks held by engines, for the allocator
-  always_ff @(posedge clk) begin
-    if (hold) begin
-      busy_banks <= '0;
-    end else begin
-      busy_banks <= compute_busy | writer_busy | load_busy | store_busy;
-    end
-  end
 
 endmodule

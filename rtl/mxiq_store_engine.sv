@@ -40,9 +40,7 @@ module mxiq_store_engine #(
   input  logic                 cpl_room,
   output logic                 cpl_push,
   output logic [6:0]           cpl_rob,
-  output logic [15:0]          cpl_mask,
-
-  output logic [NUM_BANKS-1:0] busy_banks
+  output logic [15:0]          cpl_mask
 );
 
   // Active store
@@ -160,17 +158,6 @@ module mxiq_store_engine #(
       drain_mask <= act_mask & ~res_clear;
     end else begin
       drain_mask <= drain_mask & ~res_clear;
-    end
-  end
-
-  // Banks in use
-  always_comb begin
-    busy_banks = '0;
-    if (act_valid) begin
-      busy_banks[act_src[PTW-1:2]] = 1'b1;
-    end
-    if (wait_valid) begin
-      busy_banks[wait_src[PTW-1:2]] = 1'b1;
     end
   end
 
