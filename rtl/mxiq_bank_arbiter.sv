@@ -100,6 +100,12 @@ module mxiq_bank_arbiter #(
       end
       grant[i] = req[i] && !blocked[i];
     end
+
+    // A compute pair in two banks is granted whole or not at all
+    if (req[0] && req[1] && bank[0] != bank[1] && !(grant[0] && grant[1])) begin
+      grant[0] = 1'b0;
+      grant[1] = 1'b0;
+    end
   end
 
   assign a_grant = grant[0];
