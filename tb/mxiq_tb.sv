@@ -120,6 +120,7 @@ module mxiq_tb;
   instr by_seq [int];
   instr rob_owner [128];
   bit rob_busy [128];
+  bit rob_held [128];
   int rob_next = 0;
   row_t arch_rows [8][16];
   bit arch_known [8];
@@ -193,6 +194,12 @@ module mxiq_tb;
   // Rows that a read port can hold between the bank grant and the pin
   localparam int READ_CREDITS = 4;
   longint op_rows_total = 0;
+  longint st_rows_total = 0;
+
+  // A row granted in cycle g shows at the pin in g + READ_LATENCY, later only by the cycles the port is held
+  localparam int READ_LATENCY = 3;
+  longint op_backpressure = 0;
+  longint st_backpressure = 0;
 
   // Progress and throughput
   longint last_progress = 0;
@@ -281,12 +288,13 @@ module mxiq_tb;
     return choices[$urandom_range(choices.size() - 1)];
   endfunction
 
-  // ROB index allocation, round robin so that an index is not reused soon after a squash
+  // ROB index allocation, round robin so that an index is not reused soon after a squash. The index of a squashed
+  // store stays held until the store can send no more rows, because its late rows are told apart only by st_rob.
   function automatic logic [6:0] allocate_rob();
     for (int n = 0; n < 128; n++) begin
       int index;
       index = (rob_next + n) % 128;
-      if (!rob_busy[index]) begin
+      if (!rob_busy[index] && !rob_held[index]) begin
         rob_busy[index] = 1'b1;
         rob_next = (index + 1) % 128;
         return 7'(index);
@@ -400,6 +408,7 @@ module mxiq_tb;
     mu_rows = 0;
     for (int n = 0; n < 128; n++) begin
       rob_busy[n] = 1'b0;
+      rob_held[n] = 1'b0;
       rob_owner[n] = null;
     end
     for (int t = 0; t < 16; t++) begin
@@ -417,7 +426,6 @@ module mxiq_tb;
 
   function automatic void model_dispatch();
     instr i;
-    int with_dst;
 
     i = pending;
     if (i == null) begin
@@ -428,19 +436,6 @@ module mxiq_tb;
       fail("bench drove a dispatch word that differs from its model");
     end
 
-    // Capacity: rename log and free tiles
-    with_dst = 0;
-    foreach (prog[n]) begin
-      if (prog[n].writes_tile()) begin
-        with_dst++;
-      end
-    end
-    if (prog.size() >= 32) begin
-      fail($sformatf("dispatch of %s accepted with 32 instructions uncommitted", i.name()));
-    end
-    if (i.writes_tile() && with_dst >= phys_tiles - 8) begin
-      fail($sformatf("dispatch of %s accepted with no physical tile free", i.name()));
-    end
     for (int t = 0; t < 16; t++) begin
       if (i.mask[t] && !tag_live[t]) begin
         fail($sformatf("bench dispatched resolved tag %0d", t));
@@ -556,7 +551,11 @@ module mxiq_tb;
         end
         i.squashed = 1'b1;
         i.squash_cycle = cycle;
-        i.rows_at_squash = i.kind == COMPUTE ? int'(op_rows_total) : i.rows_sent;
+        i.rows_at_squash = i.kind == COMPUTE ? int'(op_rows_total) : int'(st_rows_total);
+        i.backpressure_at_squash = i.kind == COMPUTE ? op_backpressure : st_backpressure;
+        if (i.kind == STORE && i.rows_sent < 16) begin
+          rob_held[i.rob] = 1'b1;
+        end
         if (trace) begin
           $display("trace %0d: squash %s", cycle, i.name());
         end
@@ -645,8 +644,11 @@ module mxiq_tb;
       STORE: if (i.rows_sent < 16 || i.done_cycle >= cycle) begin
         fail($sformatf("%s completed with %0d of 16 store rows taken", i.name(), i.rows_sent));
       end
-      default: if (i.dispatch_cycle >= cycle) begin
-        fail($sformatf("%s completed in its dispatch cycle", i.name()));
+      default: begin
+        if (i.dispatch_cycle >= cycle) begin
+          fail($sformatf("%s completed in its dispatch cycle", i.name()));
+        end
+        check_illegal_order(i);
       end
     endcase
     i.completed = 1'b1;
@@ -680,6 +682,7 @@ module mxiq_tb;
     int r;
     result_t entry;
     int latency;
+    longint latest;
 
     seq = int'(mu_op[59:28]);
     if (!by_seq.exists(seq)) begin
@@ -719,6 +722,13 @@ module mxiq_tb;
     if (i.squashed && i.rows_sent == 0 && op_rows_total - i.rows_at_squash >= READ_CREDITS) begin
       fail($sformatf("%s sent row 0 after %0d other rows passed since its squash at cycle %0d", i.name(),
                      op_rows_total - i.rows_at_squash, i.squash_cycle));
+    end
+    // Its row 0 must also have been read by the squash cycle. Sources in one bank are read a cycle apart.
+    latest = i.squash_cycle + READ_LATENCY + int'(i.b_used && i.src_a != i.src_b) +
+             (op_backpressure - i.backpressure_at_squash);
+    if (i.squashed && i.rows_sent == 0 && cycle > latest) begin
+      fail($sformatf("%s sent row 0 in cycle %0d, too late for a read before its squash in cycle %0d", i.name(), cycle,
+                     i.squash_cycle));
     end
     op_rows_total++;
 
@@ -780,15 +790,29 @@ module mxiq_tb;
     ld_presented = 1'b0;
   endfunction
 
+  function automatic void close_store(instr i);
+    i.closed = 1'b1;
+    rob_held[i.rob] = 1'b0;
+    void'(store_q.pop_front());
+  endfunction
+
+  // A squashed store read its last row by its squash cycle, and at most READ_CREDITS rows were then on their way,
+  // so its rows are all among the next READ_CREDITS store transfers and come ahead of any later store's rows
+  function automatic void close_finished_stores();
+    while (store_q.size() > 0 && store_q[0].squashed &&
+           st_rows_total - store_q[0].rows_at_squash >= READ_CREDITS) begin
+      close_store(store_q[0]);
+    end
+  endfunction
+
   function automatic void check_store_row();
     instr i;
     int r;
 
-    // Close squashed stores that will send no more rows
-    while (store_q.size() > 0 && store_q[0].squashed &&
-           (store_q[0].rob != st_rob || store_q[0].rows_sent == 16)) begin
-      store_q[0].closed = 1'b1;
-      void'(store_q.pop_front());
+    // A row of another store closes a squashed store at the head
+    close_finished_stores();
+    while (store_q.size() > 0 && store_q[0].squashed && store_q[0].rob != st_rob) begin
+      close_store(store_q[0]);
     end
     if (store_q.size() == 0) begin
       fail($sformatf("store row for ROB index %0d with no store owed", st_rob));
@@ -802,9 +826,9 @@ module mxiq_tb;
     if (i.squashed && i.rows_sent == 0 && i.dispatch_cycle >= i.squash_cycle - 1) begin
       fail($sformatf("%s read a row although squashed at cycle %0d", i.name(), i.squash_cycle));
     end
-    if (i.squashed && i.rows_sent - i.rows_at_squash >= READ_CREDITS) begin
-      fail($sformatf("%s sent row %0d, more than the rows in flight at its squash in cycle %0d", i.name(),
-                     i.rows_sent, i.squash_cycle));
+    if (i.squashed && cycle > i.squash_cycle + READ_LATENCY + (st_backpressure - i.backpressure_at_squash)) begin
+      fail($sformatf("%s sent row %0d in cycle %0d, too late for a read before its squash in cycle %0d", i.name(),
+                     i.rows_sent, cycle, i.squash_cycle));
     end
     r = i.rows_sent;
     if (i.out_known && st_data !== i.out_rows[r]) begin
@@ -812,10 +836,10 @@ module mxiq_tb;
                      i.a_writer, whose_row(st_data)));
     end
     i.rows_sent++;
+    st_rows_total++;
     if (i.rows_sent == 16) begin
       i.done_cycle = cycle;
-      i.closed = 1'b1;
-      void'(store_q.pop_front());
+      close_store(i);
     end
   endfunction
 
@@ -833,6 +857,80 @@ module mxiq_tb;
     return $sformatf(", oldest %s dispatched at %0d, completed %b, mask %h, rows %0d out %0d back", prog[0].name(),
                      prog[0].dispatch_cycle, prog[0].completed, prog[0].live_mask, prog[0].rows_sent,
                      prog[0].rows_back);
+  endfunction
+
+  // Dispatch room: the held tiles are the committed map plus the destinations of the uncommitted instructions. The
+  // block frees tiles and log entries a cycle or more after the bench does, so these counts bound its own.
+  function automatic void check_dispatch_room();
+    int held;
+    held = 8;
+    foreach (prog[n]) begin
+      held += int'(prog[n].writes_tile());
+    end
+    if (prog.size() >= 32) begin
+      fail($sformatf("disp_ready high with %0d instructions uncommitted", prog.size()));
+    end
+    if (phys_tiles - held <= num_banks + 1) begin
+      fail($sformatf("disp_ready high with at most %0d of %0d tiles free, reserve is %0d", phys_tiles - held,
+                     phys_tiles, num_banks + 1));
+    end
+  endfunction
+
+  // A load row taken in cycle t is written in t + 1 at the earliest, and the reader can issue in the cycle after the
+  // write. An illegal instruction behind it issues a cycle later still and shows its completion from a register.
+  localparam int ISSUE_AFTER_ROW = 4;
+
+  // Whether an instruction's sources can have woken it by the cycle given
+  function automatic bit sources_delivered(instr i, longint at);
+    int writers [$];
+    if (i.kind == COMPUTE) begin
+      writers.push_back(i.a_writer);
+      if (i.b_used) begin
+        writers.push_back(i.b_writer);
+      end
+    end else if (i.kind == STORE) begin
+      writers.push_back(i.a_writer);
+    end
+    foreach (writers[n]) begin
+      if (by_seq.exists(writers[n])) begin
+        instr producer;
+        producer = by_seq[writers[n]];
+        if (!producer.squashed && (producer.done_cycle < 0 || producer.done_cycle + ISSUE_AFTER_ROW > at)) begin
+          return 1'b0;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // An illegal instruction issues, and so completes, only at the head, behind every older instruction
+  function automatic void check_illegal_order(instr i);
+    foreach (prog[n]) begin
+      if (prog[n] == i) begin
+        break;
+      end
+      if (!sources_delivered(prog[n], cycle)) begin
+        fail($sformatf("%s completed while older %s still waits for its sources", i.name(), prog[n].name()));
+        break;
+      end
+    end
+  endfunction
+
+  // Once every older instruction has completed, an illegal one is at the head and must complete soon. Up to 31
+  // younger completions may queue ahead of it, so it gets 64 cycles with rob_cpl_ready high.
+  function automatic void check_illegal_progress();
+    foreach (prog[n]) begin
+      if (!prog[n].completed) begin
+        if (prog[n].kind == ILLEGAL && prog[n].dispatch_cycle < cycle) begin
+          prog[n].head_waits += int'(rob_cpl_ready);
+          if (prog[n].head_waits == 64) begin
+            fail($sformatf("%s not completed after 64 cycles at the head with rob_cpl_ready high",
+                           prog[n].name()));
+          end
+        end
+        break;
+      end
+    end
   endfunction
 
   // Sample just before each rising clk edge
@@ -881,6 +979,7 @@ module mxiq_tb;
       end
       release_edges = 0;
       prev_ok = 1'b0;
+      last_progress = cycle;
       return;
     end
     model_reset_done = 1'b0;
@@ -945,6 +1044,9 @@ module mxiq_tb;
                st_ready, pending_text());
     end
 
+    if (disp_ready) begin
+      check_dispatch_room();
+    end
     if (took_disp) begin
       model_dispatch();
     end
@@ -985,10 +1087,17 @@ module mxiq_tb;
       end
     end
 
+    close_finished_stores();
+    check_illegal_progress();
+
+    // Stall watchdog, paused while a BIST run holds the ports closed and while nothing is owed
     if (took_disp || took_cpl || took_cmt || took_op || took_res || took_ld || took_st || took_br) begin
       last_progress = cycle;
     end
-    if (cycle - last_progress > stall_limit && (prog.size() > 0 || pending != null)) begin
+    if ((bist_window && !any_handshake_open()) || (prog.size() == 0 && pending == null)) begin
+      last_progress = cycle;
+    end
+    if (cycle - last_progress > stall_limit) begin
       fail($sformatf("no transfer on any port for %0d cycles with %0d instructions in flight%s", stall_limit,
                      prog.size(), oldest_text()));
       last_progress = cycle;
@@ -1003,6 +1112,9 @@ module mxiq_tb;
       count_st += longint'(took_st);
       operand_stalls += longint'(mu_op_ready && !mu_op_valid);
     end
+
+    op_backpressure += longint'(mu_op_valid && !mu_op_ready);
+    st_backpressure += longint'(st_valid && !st_ready);
 
     prev_ok = 1'b1;
     prev_mu_op_valid = mu_op_valid;
@@ -1218,12 +1330,28 @@ module mxiq_tb;
     end
   end
 
+  // disp_ready must not follow disp_valid, so disp_valid is flipped for a moment in every cycle
+  task automatic probe_disp_ready();
+    logic ready_before;
+    logic reset_before;
+    #(0.05);
+    ready_before = disp_ready;
+    reset_before = rst_n;
+    disp_valid = !disp_valid;
+    #(0.05);
+    if (rst_n === 1'b1 && reset_before === 1'b1 && disp_ready !== ready_before) begin
+      fail($sformatf("disp_ready went from %b to %b when disp_valid changed", ready_before, disp_ready));
+    end
+    disp_valid = !disp_valid;
+  endtask
+
   initial begin
     #(0.01);
     forever begin
       @(negedge clk);
       drive_inputs();
-      #(half_ns - 0.02);
+      probe_disp_ready();
+      #(half_ns - 0.12);
       sample_edge();
     end
   end
@@ -1423,6 +1551,7 @@ module mxiq_tb;
       if (!store_q[n].squashed) begin
         fail($sformatf("%s never sent its rows", store_q[n].name()));
       end
+      rob_held[store_q[n].rob] = 1'b0;
     end
     store_q.delete();
     gen_mode = saved_mode;
@@ -1556,7 +1685,27 @@ module mxiq_tb;
   task automatic test_latency();
     instr probes [$];
     int worst;
+    instr older;
+    instr younger;
     clear_gates();
+
+    // Bank order on the reset map, where t0 is in bank 0. An older store and a younger compute both read t0, and
+    // the older is served first, so the store's last row leaves no later than the compute's first.
+    older = make(STORE, 0, 0, 0, 1'b0);
+    younger = make(COMPUTE, 1, 0, 0, 1'b1);
+    issue(older);
+    issue(younger);
+    wait_for(younger, 100, "bank order");
+    while (younger.first_row_cycle < 0 && cycle < younger.dispatch_cycle + 200) begin
+      tick();
+    end
+    note($sformatf("bank order: store rows out by cycle %0d, compute row 0 shown in cycle %0d", older.done_cycle,
+                   younger.first_row_cycle));
+    if (older.done_cycle < 0 || younger.first_row_cycle < older.done_cycle) begin
+      fail($sformatf("younger %s read bank 0 before older %s had its 16 rows", younger.name(), older.name()));
+    end
+    drain();
+
     load_all_tiles();
     drain();
     probes.push_back(make(COMPUTE, 3, 0, 1, 1'b1));
@@ -1817,29 +1966,58 @@ module mxiq_tb;
       end
     end
 
-    // A word waits with disp_ready low through a resolution of its tag
+    // A word waits with disp_ready low (rename log full, or the tile reserve reached) through a resolution of its
+    // tag. In the mispredict cases the last four words before it carry the tag too, and the squash makes room.
     for (int mis = 0; mis < 2; mis++) begin
       for (int full = 0; full < 2; full++) begin
         instr waiting;
+        instr after;
+        instr words [$];
         int count;
+        int waited;
         hold_low[P_CMT] = 1'b1;
-        count = full == 0 ? 32 : phys_tiles - 8;
+        count = full == 0 ? 32 : phys_tiles - 8 - (num_banks + 1);
         for (int n = 0; n < count; n++) begin
-          issue(full == 0 ? make(n % 2 == 0 ? STORE : ILLEGAL, 0, n % 8, 0, 1'b0) : make(LOAD, n % 8, 0, 0, 1'b0));
+          words.push_back(full == 0 ? make(n % 2 == 0 ? STORE : ILLEGAL, 0, n % 8, 0, 1'b0) :
+                                      make(LOAD, n % 8, 0, 0, 1'b0));
         end
-        while (disp_q.size() > 0 || pending != null) begin
-          tick();
+        foreach (words[n]) begin
+          if (mis == 1 && n == count - 4) begin
+            wait_for(words[n - 1], 200, "room");
+            allocate_tag(7);
+          end
+          issue(words[n]);
         end
+        wait_for(words[count - 1], 300, full == 0 ? "rename log" : "tile reserve");
         tick(20);
-        allocate_tag(7);
+        if (!tag_live[7]) begin
+          allocate_tag(7);
+        end
         waiting = make(LOAD, 3, 0, 0, 1'b0);
         issue(waiting);
         tick(6);
         if (waiting.dispatched) begin
-          fail("dispatch taken with the rename log or free list exhausted");
+          fail($sformatf("dispatch taken with %s",
+                         full == 0 ? "32 instructions uncommitted" : "the tile reserve reached"));
         end
         resolve_at(7, 1'(mis), cycle + 1);
         tick(5);
+        if (mis == 1) begin
+          // Commits are still held, so only the squash can have made room
+          after = make(LOAD, 2, 0, 0, 1'b0);
+          issue(after);
+          waited = 0;
+          while (!after.dispatched && waited < 20) begin
+            tick();
+            waited++;
+          end
+          if (!after.dispatched) begin
+            fail($sformatf("no dispatch within 20 cycles after a mispredict squashed four of %0d waiting words",
+                           count));
+          end
+        end else if (waiting.dispatched) begin
+          fail("dispatch taken after a correct resolution with no room made");
+        end
         hold_low[P_CMT] = 1'b0;
         issue(make(STORE, 0, 3, 0, 1'b0));
         drain();
@@ -1881,6 +2059,8 @@ module mxiq_tb;
             default: reader = make(STORE, 0, 6, 0, 1'b0);
           endcase
           issue(reader, at);
+          // An illegal instruction behind the reader may only complete once the reader can issue
+          issue(make(ILLEGAL, consumer, 6, 6, 1'b1), at);
           wait_for(reader, 200, "wakeup");
           waited = 0;
           while (!reader.completed && waited < 400) begin
@@ -1998,6 +2178,49 @@ module mxiq_tb;
     end
     gen_mode = 0;
     drain();
+
+    // An access set up in the cycle that presetn is released waits until the synchronizer lets the APB side go
+    begin
+      int waits;
+      @(posedge pclk);
+      #(3.0);
+      presetn = 1'b0;
+      repeat (3) @(posedge pclk);
+      #(4.0);
+      presetn = 1'b1;
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+      apb_paddr = REG_ID;
+      apb_pstrb = 4'b0000;
+      @(posedge pclk);
+      #(0.1);
+      apb_penable = 1'b1;
+      waits = 0;
+      forever begin
+        @(negedge pclk);
+        #(pclk_half_ns - 0.02);
+        if (apb_pready) begin
+          break;
+        end
+        waits++;
+        if (waits > 50) begin
+          fail("APB access after the release of presetn never ended");
+          break;
+        end
+      end
+      if (apb_pslverr || apb_prdata[31:16] != 16'h4D51) begin
+        fail($sformatf("ID read after the release of presetn ended with pslverr %b, data %h", apb_pslverr,
+                       apb_prdata));
+      end
+      if (waits == 0) begin
+        fail("APB access set up in the release cycle of presetn ended before the reset synchronizer released");
+      end
+      @(posedge pclk);
+      #(0.1);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+    end
 
     // Core reset during accesses that need the core side
     for (int n = 0; n < 3; n++) begin
@@ -2126,6 +2349,7 @@ module mxiq_tb;
     end
     for (int n = 0; n < 128; n++) begin
       rob_busy[n] = 1'b0;
+      rob_held[n] = 1'b0;
       rob_owner[n] = null;
     end
     for (int t = 0; t < 8; t++) begin

@@ -74,6 +74,8 @@ package mxiq_tb_pkg;
     int rows_sent;
     int rows_back;
     int rows_at_squash;
+    longint backpressure_at_squash;
+    int head_waits;
     longint first_row_cycle;
 
     // Directed timing
@@ -110,6 +112,8 @@ package mxiq_tb_pkg;
       rows_sent = 0;
       rows_back = 0;
       rows_at_squash = 0;
+      backpressure_at_squash = 0;
+      head_waits = 0;
       first_row_cycle = -1;
       present_from = 0;
       last_row_not_before = 0;
