@@ -9,6 +9,7 @@ foreach lib $::env(SYNTH_LIBS) {
   read_liberty $lib
 }
 set_dont_use $::env(SYNTH_DONT_USE)
+unset_dont_use $::env(SYNTH_CLOCK_GATE)
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # Registers stay as written
@@ -19,7 +20,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Sources
-read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_RTL)
+set parameters {}
+foreach parameter $::env(SYNTH_PARAMETERS) {
+  lappend parameters -parameter $parameter
+}
+read_rtl -top $::env(SYNTH_TOP) {*}$parameters {*}$::env(SYNTH_RTL)
 if {$::env(SYNTH_KEEP_UNITS) ne ""} {
   set_keep_hierarchy {*}$::env(SYNTH_KEEP_UNITS)
 }
@@ -29,6 +34,10 @@ link_design $::env(SYNTH_TOP)
 set_dont_touch [get_cells -hierarchical *obs_q*]
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# Clock gates in place of the hold muxes of enabled registers
+# The tool ties the test enable of the gates that it infers low; the layout moves it onto scan_en.
+set_clock_gating -cells $::env(SYNTH_CLOCK_GATE)
 
 synthesize -effort medium
 
