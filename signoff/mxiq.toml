@@ -4,9 +4,9 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/flow/results/mxiq/1_2_yosys.v"
-def = "build/flow/results/mxiq/6_final.def"
-gds = "build/flow/results/mxiq/6_final.gds"
+synth = "build/flow/synth/mxiq.v"
+def = "build/flow/results/asap7/mxiq/base/6_final.def"
+gds = "build/flow/results/asap7/mxiq/base/6_final.gds"
 
 # Modes
 [[mode]]
@@ -36,3 +36,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in after the floorplan and stitched after global placement"
+
+# Bump sites on M9, a checkerboard at 36 um pitch (flow/bumps.tcl)
+[power]
+mode = "func"
+sources.VDD = [["M9", 30.960, 22.320], ["M9", 30.960, 94.320], ["M9", 30.960, 166.320], ["M9", 74.160, 58.320], ["M9", 74.160, 130.320], ["M9", 74.160, 202.320], ["M9", 95.760, 22.320], ["M9", 95.760, 94.320], ["M9", 95.760, 166.320], ["M9", 138.960, 58.320], ["M9", 138.960, 130.320], ["M9", 138.960, 202.320], ["M9", 182.160, 22.320], ["M9", 182.160, 94.320], ["M9", 182.160, 166.320], ["M9", 203.760, 58.320], ["M9", 203.760, 130.320], ["M9", 203.760, 202.320], ["M9", 246.960, 22.320], ["M9", 246.960, 94.320], ["M9", 246.960, 166.320], ["M9", 290.160, 58.320], ["M9", 290.160, 130.320], ["M9", 290.160, 202.320], ["M9", 311.760, 22.320], ["M9", 311.760, 94.320], ["M9", 311.760, 166.320]]
+sources.VSS = [["M9", 27.760, 58.320], ["M9", 27.760, 130.320], ["M9", 27.760, 202.320], ["M9", 70.960, 22.320], ["M9", 70.960, 94.320], ["M9", 70.960, 166.320], ["M9", 114.160, 58.320], ["M9", 114.160, 130.320], ["M9", 114.160, 202.320], ["M9", 135.760, 22.320], ["M9", 135.760, 94.320], ["M9", 135.760, 166.320], ["M9", 178.960, 58.320], ["M9", 178.960, 130.320], ["M9", 178.960, 202.320], ["M9", 222.160, 22.320], ["M9", 222.160, 94.320], ["M9", 222.160, 166.320], ["M9", 243.760, 58.320], ["M9", 243.760, 130.320], ["M9", 243.760, 202.320], ["M9", 286.960, 22.320], ["M9", 286.960, 94.320], ["M9", 286.960, 166.320], ["M9", 330.160, 58.320], ["M9", 330.160, 130.320], ["M9", 330.160, 202.320]]

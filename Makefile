@@ -1,0 +1,236 @@
+# Build of mxiq: synthesis, floorplan and placement, with the next stages still to come
+
+include tools/tools.mk
+include checks.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+BUILD ?= build/flow
+BUILD_DIR := $(abspath $(BUILD))
+STAMPS := $(BUILD_DIR)/stamps
+THREADS ?= 8
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+# Sources
+RTL_FILES ?= rtl/mxiq_pkg.sv $(filter-out rtl/mxiq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_SDC := constraints/flow.sdc
+MODE_SDCS := constraints/func.sdc constraints/bist.sdc constraints/shift.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+# Synthesis settings
+# The slow corner's LVT and RVT libraries, the macros last since the first file sets the time unit.
+SYNTH_LIBS := $(foreach vt,LVT RVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122 SIMPLE_$(vt)_SS_nldm_211120 \
+  AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120,$(LIB_DIR)/asap7sc7p5t_$(group).lib.gz) \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeregfile_32x46.lib
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
+SYNTH_CLOCK_GATE := ICGx1_ASAP7_75t_R
+NUM_BANKS ?= 8
+SYNTH_DIR := $(BUILD_DIR)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/mxiq.v
+UNITS := mxiq_rename mxiq_issue_queue mxiq_sequencer mxiq_trf mxiq_apb mxiq_bist
+
+export SYNTH_TOP := mxiq
+export SYNTH_RTL := $(abspath $(RTL_FILES))
+export SYNTH_LIBS
+export SYNTH_DONT_USE
+export SYNTH_CLOCK_GATE
+export SYNTH_SDC := $(abspath $(FLOW_SDC))
+export SYNTH_THREADS := $(THREADS)
+
+# Layout flow
+FLOW_RESULTS := $(BUILD_DIR)/results/asap7/mxiq/base
+FLOW_LOGS := $(BUILD_DIR)/logs/asap7/mxiq/base
+FLOW_REPORTS := $(BUILD_DIR)/reports/asap7/mxiq/base
+FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
+PLACE_INPUTS := flow/reset_sync.tcl flow/place_repair.tcl flow/scan_stitch.tcl flow/export_def.tcl
+CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl flow/shift_hold.tcl constraints/shift.sdc
+ORFS = cd $(BUILD_DIR) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(BUILD_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) \
+  $(FLOW_TOOL_VARS)
+
+# Run a stage only when the content of its inputs has changed
+# $(1) stage name, $(2) input files, $(3) output that must exist, $(4) command
+define stage
+	@mkdir -p $(STAMPS)
+	@hash=$$( { cat $(2); echo '$(strip $(4))'; } | sha256sum | cut -c1-64); \
+	if [ -f $(STAMPS)/$(1) ] && [ -e $(3) ] && [ "$$(cat $(STAMPS)/$(1))" = "$$hash" ]; then \
+	  echo "$(1): inputs unchanged, kept"; \
+	else \
+	  rm -f $(STAMPS)/$(1); \
+	  start=$$(date +%s); \
+	  $(4); \
+	  echo "$(1): $$(( $$(date +%s) - start )) s"; \
+	  echo $$hash > $(STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: synth synth-units bank-counts floorplan place timing picture check-place check-floorplan check-floorplan-fault ci-flow \
+  cts groute channels route gds picture-final check-vt check-vt-fault bumps signoff clean
+
+synth:
+	$(call stage,synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(SYNTH_NETLIST),\
+	  mkdir -p $(SYNTH_DIR) && SYNTH_PARAMETERS="NUM_BANKS=$(NUM_BANKS)" SYNTH_KEEP_UNITS= \
+	  SYNTH_NETLIST=$(SYNTH_NETLIST) SYNTH_REPORTS=$(SYNTH_DIR) \
+	  $(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; })
+	@$(call synth_summary,$(SYNTH_DIR)/synth.log)
+
+# Cell count by unit, from a second run that keeps the unit modules apart
+synth-units:
+	$(call stage,synth-units,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(SYNTH_DIR)/units/cells.rpt,\
+	  mkdir -p $(SYNTH_DIR)/units && SYNTH_PARAMETERS="NUM_BANKS=$(NUM_BANKS)" SYNTH_KEEP_UNITS="$(UNITS)" \
+	  SYNTH_NETLIST=$(SYNTH_DIR)/units/mxiq.v SYNTH_REPORTS=$(SYNTH_DIR)/units \
+	  $(SYNTH_CMD) > $(SYNTH_DIR)/units/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/units/synth.log; exit 1; })
+	@$(call synth_unit_counts,$(SYNTH_DIR)/units)
+
+# Cell counts at each allowed bank count, flat and by unit, for choosing NUM_BANKS. Only synthesis runs at
+# another count; the floorplan is drawn for 8 banks.
+BANK_COUNTS := 6 8 10
+bank-counts:
+	@for banks in $(BANK_COUNTS); do \
+	  $(MAKE) --no-print-directory synth synth-units NUM_BANKS=$$banks BUILD=$(BUILD)/banks/$$banks || exit 1; \
+	done
+	@{ echo "# Synthesized cells at each bank count (make bank-counts)"; \
+	  for banks in $(BANK_COUNTS); do \
+	    echo "NUM_BANKS $$banks"; \
+	    $(call synth_summary,$(BUILD_DIR)/banks/$$banks/synth/synth.log); \
+	    $(call synth_unit_counts,$(BUILD_DIR)/banks/$$banks/synth/units); \
+	  done; } > $(BUILD_DIR)/bank_counts.txt
+	@cat $(BUILD_DIR)/bank_counts.txt
+
+floorplan: synth
+	$(call stage,floorplan,$(STAMPS)/synth $(FLOORPLAN_INPUTS),$(FLOW_RESULTS)/2_floorplan.odb,\
+	  mkdir -p $(FLOW_RESULTS) && cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v && \
+	  echo "source $(abspath $(FLOW_SDC))" > $(FLOW_RESULTS)/1_2_yosys.sdc && \
+	  $(ORFS) do-1_synth do-floorplan)
+
+place: floorplan
+	$(call stage,place,$(STAMPS)/floorplan $(PLACE_INPUTS),$(FLOW_RESULTS)/3_place.odb,\
+	  $(ORFS) do-place && \
+	  LAYOUT_DB=$(FLOW_RESULTS)/3_place.odb LAYOUT_DEF=$(FLOW_RESULTS)/3_place.def \
+	  $(PNR_TOOL) -exit $(abspath flow/export_def.tcl) > $(FLOW_LOGS)/3_6_export_def.log 2>&1)
+
+# Tech and cell views for the tools that read DEF
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+picture: place
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" LAYOUT_DEF=$(FLOW_RESULTS)/3_place.def \
+	  PICTURE=$(BUILD_DIR)/placed.png openroad -exit flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
+	@echo "picture: $(BUILD_DIR)/placed.png"
+
+# Gate on the placed design in every mode: an unmatched constraint, an unconstrained endpoint, an illegal
+# macro or an unconnected supply fails it.
+CHECK_LIB_FILES := $(filter-out %SEQ_SLVT%,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_[LR]VT_SS_nldm_2*.lib*)) \
+  $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeregfile_32x46.lib
+FAST_LIB_FILES := $(filter-out %SEQ_SLVT%,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_[LR]VT_FF_nldm_2*.lib*)) \
+  $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeregfile_32x46.lib
+HOLD_SLACK_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk)
+DONT_USE_CELLS := $(shell sed -n 's/^override export DONT_USE_CELLS = //p' flow/config.mk)
+
+check-place: place
+	@for sdc in $(MODE_SDCS) $(FLOW_SDC); do \
+	  mode=$$(basename $$sdc .sdc); log=$(FLOW_LOGS)/check_place_$$mode.log; \
+	  LAYOUT_DB=$(FLOW_RESULTS)/3_place.odb MODE_SDC=$(abspath $$sdc) CHECK_LIB_FILES="$(CHECK_LIB_FILES)" \
+	    $(PNR_TOOL) -exit $(abspath flow/check_place.tcl) > $$log 2>&1 || { grep "CHECK\|ERROR" $$log; exit 1; }; \
+	  if grep -E "not found|unconstrained endpoint|no clock|\[WARNING STA" $$log; then \
+	    echo "check-place: $$mode fails (see $$log)"; exit 1; fi; \
+	  echo "check-place: $$mode clean"; \
+	done
+
+check-floorplan: place
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" LAYOUT_DEF=$(FLOW_RESULTS)/3_place.def \
+	  FLOW_CONFIG=$(abspath flow/config.mk) openroad -exit scripts/check_floorplan.tcl
+
+# The check must fail on a placement with one macro flipped the wrong way.
+check-floorplan-fault: place
+	@sed -E '0,/fakeram7_64x256 \+ FIXED \( ([0-9]+) ([0-9]+) \) FN/s//fakeram7_64x256 + FIXED ( \1 \2 ) N/' \
+	  $(FLOW_RESULTS)/3_place.def > $(BUILD_DIR)/flipped_macro.def
+	@if TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" LAYOUT_DEF=$(BUILD_DIR)/flipped_macro.def \
+	  FLOW_CONFIG=$(abspath flow/config.mk) openroad -exit scripts/check_floorplan.tcl; then \
+	  echo "check-floorplan-fault: the check passed a flipped macro"; exit 1; \
+	else echo "check-floorplan-fault: the check failed on the flipped macro, as it must"; fi
+
+ci-flow: check-place check-floorplan check-floorplan-fault check-vt check-vt-fault
+
+cts: place
+	$(call stage,cts,$(STAMPS)/place $(CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb,\
+	  $(ORFS) do-cts && \
+	  LAYOUT_DB=$(FLOW_RESULTS)/4_cts.odb SHIFT_SDC=$(abspath constraints/shift.sdc) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SLOW_LIBS="$(CHECK_LIB_FILES)" FAST_LIBS="$(FAST_LIB_FILES)" HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
+	  DONT_USE_CELLS="$(DONT_USE_CELLS)" $(PNR_TOOL) -exit $(abspath flow/shift_hold.tcl) > $(FLOW_LOGS)/4_2_shift_hold.log 2>&1)
+
+groute: cts
+	$(call stage,groute,$(STAMPS)/cts,$(FLOW_RESULTS)/5_1_grt.odb,$(ORFS) do-5_1_grt)
+
+route: groute
+	$(call stage,route,$(STAMPS)/groute $(ROUTE_TOOL_HOOKS),$(FLOW_RESULTS)/5_route.odb,\
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# Final report, GDS merge and the final DEF that sign-off reads
+gds: route
+	$(call stage,gds,$(STAMPS)/route flow/pre_final_report.tcl,$(FLOW_RESULTS)/6_final.gds,\
+	  $(ORFS) do-finish do-gds)
+
+picture-final: gds
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def \
+	  PICTURE=$(BUILD_DIR)/final.png openroad -exit flow/picture_final.tcl > $(FLOW_LOGS)/picture_final.log 2>&1
+	@echo "picture: $(BUILD_DIR)/final.png"
+
+# Congestion of the macro channels after global route
+channels: groute
+	LAYOUT_DB=$(FLOW_RESULTS)/5_1_grt.odb CONGESTION_REPORT=$(FLOW_REPORTS)/congestion_post_recover_power.rpt \
+	  CHANNEL_MOUTH_DEPTH=$(shell sed -n 's/^export CHANNEL_MOUTH_DEPTH = //p' flow/config.mk) \
+	  $(PNR_TOOL) -exit $(abspath flow/channel_report.tcl) > $(FLOW_REPORTS)/5_1_channels.rpt 2>&1 || \
+	  { tail -5 $(FLOW_REPORTS)/5_1_channels.rpt; exit 1; }
+	@sed -n '/^channel/,$$p' $(FLOW_REPORTS)/5_1_channels.rpt
+
+# SLVT share of the placed design against the specification's 28%, and the same check on a netlist whose
+# cells are all turned into SLVT, which it must fail.
+VT_LIMIT := 28
+check-vt: place
+	python3 scripts/check_vt.py --limit $(VT_LIMIT) $(FLOW_RESULTS)/3_place.def
+
+check-vt-fault: synth
+	@sed -E 's/_ASAP7_75t_[LR] /_ASAP7_75t_SL /' $(SYNTH_NETLIST) > $(BUILD_DIR)/all_slvt.v
+	@if python3 scripts/check_vt.py --limit $(VT_LIMIT) $(BUILD_DIR)/all_slvt.v; then \
+	  echo "check-vt-fault: the check passed a netlist of SLVT cells"; exit 1; \
+	else echo "check-vt-fault: the check failed on the SLVT netlist, as it must"; fi
+
+# Feed points for the drop analysis at the bump sites
+BUMP_PITCH := 36
+bumps: floorplan
+	LAYOUT_DB=$(FLOW_RESULTS)/2_floorplan.odb BUMP_PITCH=$(BUMP_PITCH) BUMPS_FILE=$(BUILD_DIR)/bumps.toml \
+	  $(PNR_TOOL) -exit $(abspath flow/bumps.tcl) > $(FLOW_LOGS)/bumps.log 2>&1 || { tail -5 $(FLOW_LOGS)/bumps.log; exit 1; }
+	@grep Bumps: $(FLOW_LOGS)/bumps.log
+
+signoff:
+	@echo "$@: not written yet"; exit 1
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+# Timing of a saved stage in each mode: setup and hold at the slow corner, hold at the fast one.
+# make timing STAGE=4_cts, for instance; placement and the tree use placement parasitics, global route its own.
+STAGE ?= 3_place
+PARASITICS_3_place := placement
+PARASITICS_4_cts := placement
+PARASITICS_5_1_grt := global_routing
+PARASITICS_5_route := extraction
+PARASITICS_6_final := extraction
+timing:
+	@for corner in slow fast; do \
+	  libs="$(CHECK_LIB_FILES)"; [ $$corner = fast ] && libs="$(FAST_LIB_FILES)"; \
+	  for sdc in $(MODE_SDCS); do \
+	    mode=$$(basename $$sdc .sdc); report=$(FLOW_REPORTS)/$(STAGE)_timing_$${mode}_$$corner.rpt; \
+	    MODE=$$mode TIMING_CORNER=$$corner LAYOUT_DB=$(FLOW_RESULTS)/$(STAGE).odb MODE_SDC=$(abspath $$sdc) \
+	      CHECK_LIB_FILES="$$libs" PARASITICS=$(PARASITICS_$(STAGE)) CLOCK_TREE_BUILT=$(if $(filter 3_place,$(STAGE)),0,1) \
+	      PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_TOOL) -exit $(abspath flow/report_timing.tcl) > $$report 2>&1 || \
+	      { tail -5 $$report; exit 1; }; \
+	    if [ $$corner = slow ]; then grep -E "^(worst slack|tns)" $$report; else grep -E "^(worst slack min|tns min)" $$report; fi | \
+	      sed "s/^/$(STAGE) $$mode $$corner: /"; \
+	  done; \
+	done

@@ -1,0 +1,142 @@
+# Checks of the project's own beyond sign-off: four-state reset, scan shift and collar distance
+
+include tools/sim_checks.mk
+
+CHECKS_DIR := build/checks
+CHECKS_THREADS := 4
+CHECKS_PLATFORM = $(FLOW_HOME)/platforms/asap7
+CHECKS_TECH_LEF = $(CHECKS_PLATFORM)/lef/asap7_tech_1x_201209.lef
+CHECKS_CELL_LEFS = $(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(CHECKS_PLATFORM)/lef/fakeram7_64x256.lef $(CHECKS_PLATFORM)/lef/fakeregfile_32x46.lef
+CHECKS_LEF_ENV = TECH_LEF=$(CHECKS_TECH_LEF) CELL_LEFS="$(CHECKS_CELL_LEFS)"
+
+# Layout under check, copied first because the flow may write it again meanwhile
+CHECKS_LAYOUT_DEF ?= build/flow/results/asap7/mxiq/base/3_place.def
+CHECKS_DEF := $(CHECKS_DIR)/layout/layout.def
+
+.PHONY: check-xprop check-xprop-fault check-scan check-scan-fault check-collar check-collar-fault checks-layout \
+  checks-cells
+
+checks-layout:
+	@test -f $(CHECKS_LAYOUT_DEF) || { echo "checks: no layout at $(CHECKS_LAYOUT_DEF)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/layout
+	@cp $(CHECKS_LAYOUT_DEF) $(CHECKS_DEF)
+	@echo "checks: layout $(CHECKS_LAYOUT_DEF) of $$(date -r $(CHECKS_LAYOUT_DEF) "+%F %T")"
+
+# Cell models for netlist simulation
+# Functions come from the slow corner's Liberty files. The clock gate has a state table there, which gives no
+# model, so it is written by hand beside the tap cell.
+CHECKS_CELL_LIBS = $(foreach vt,LVT RVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,\
+  $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)))
+CHECKS_CELLS := $(CHECKS_DIR)/cells/kit_cells.v
+CHECKS_NETLIST_MODELS = $(CHECKS_CELLS) scripts/scan_shift/kit_cells_extra.v models/fakeram7_64x256.sv \
+  models/fakeregfile_32x46.sv
+
+checks-cells:
+	@mkdir -p $(CHECKS_DIR)/cells
+	@yosys -q -l $(CHECKS_DIR)/cells/yosys.log \
+	  -p "$(foreach lib,$(CHECKS_CELL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $(CHECKS_CELLS)"
+
+# Four-state reset check
+# On the RTL by default; XPROP_NETLIST=FILE runs it on a netlist with the cell models instead.
+XPROP_NETLIST ?=
+CHECKS_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECKS_RTL_MODELS = tb/kit_cells.sv models/fakeram7_64x256.sv models/fakeregfile_32x46.sv
+
+XPROP_DIR = $(CHECKS_DIR)/$(if $(XPROP_NETLIST),xprop-netlist,xprop)
+check-xprop: $(if $(XPROP_NETLIST),checks-cells)
+	@mkdir -p $(XPROP_DIR)
+	@status=; log=$(XPROP_DIR)/xprop.log; files=$(XPROP_DIR)/files.f; \
+	if [ -n "$(XPROP_NETLIST)" ]; then \
+	  test -f "$(XPROP_NETLIST)" || { echo "check-xprop: no netlist $(XPROP_NETLIST)"; exit 1; }; \
+	  printf '%s\n' $(CHECKS_NETLIST_MODELS) $(XPROP_NETLIST) tests/xprop/xprop_tb.sv > $$files; \
+	  $(call sim_check_netlist,$$files,xprop_tb,$(CHECKS_THREADS),$$log) || status=$$?; \
+	else \
+	  printf '%s\n' $(CHECKS_RTL_MODELS) $(CHECKS_RTL) tests/xprop/xprop_tb.sv > $$files; \
+	  $(call sim_check_rtl,$$files,xprop_tb,$(CHECKS_THREADS),$$log) || status=$$?; \
+	fi; \
+	grep "^XPROP" $$log || true; \
+	if [ -z "$$status" ] && grep -q "^XPROP PASS" $$log; then echo "check-xprop: pass ($$log)"; \
+	else echo "check-xprop: FAIL ($$log)"; exit 1; fi
+
+# The check must fail on RTL that leaves a control register without its reset
+XPROP_FAULT := tests/faults/xprop_completion_reset.patch
+check-xprop-fault:
+	@rm -rf $(CHECKS_DIR)/xprop-fault && mkdir -p $(CHECKS_DIR)/xprop-fault
+	@cp -r rtl $(CHECKS_DIR)/xprop-fault/rtl
+	@patch -s -p1 -d $(CHECKS_DIR)/xprop-fault < $(XPROP_FAULT)
+	@log=$(CHECKS_DIR)/xprop-fault/xprop.log; files=$(CHECKS_DIR)/xprop-fault/files.f; \
+	printf '%s\n' $(CHECKS_RTL_MODELS) $(addprefix $(CHECKS_DIR)/xprop-fault/,$(CHECKS_RTL)) tests/xprop/xprop_tb.sv > $$files; \
+	if $(call sim_check_rtl,$$files,xprop_tb,$(CHECKS_THREADS),$$log); then \
+	  echo "check-xprop-fault: the check passed RTL without a reset"; exit 1; fi; \
+	grep "^XPROP" $$log | head -3; \
+	if grep -q "^XPROP FAIL" $$log && grep -q "^XPROP rob_cpl_valid" $$log; then \
+	  echo "check-xprop-fault: the check failed on rob_cpl_valid, as it must"; \
+	else echo "check-xprop-fault: the run failed for another reason ($$log)"; exit 1; fi
+
+# Scan shift through every chain of the layout
+SCAN_DIR := $(CHECKS_DIR)/scan
+check-scan: checks-layout checks-cells
+	@mkdir -p $(SCAN_DIR)
+	@$(CHECKS_LEF_ENV) LAYOUT_DEF=$(CHECKS_DEF) NETLIST=$(SCAN_DIR)/netlist.v CHAIN_ORDER=$(SCAN_DIR)/chains.txt \
+	  CHAIN_HEADER=$(SCAN_DIR)/chains.svh openroad -exit -no_init scripts/scan_shift/chains.tcl > $(SCAN_DIR)/chains.log 2>&1 || \
+	  { grep "SCAN FAIL\|ERROR\|Error" $(SCAN_DIR)/chains.log; echo "check-scan: FAIL in the chain trace"; exit 1; }
+	@grep "^Scan chains" $(SCAN_DIR)/chains.log
+	@printf '%s\n' $(CHECKS_NETLIST_MODELS) $(SCAN_DIR)/netlist.v +incdir+$(SCAN_DIR) scripts/scan_shift/scan_shift_tb.sv \
+	  > $(SCAN_DIR)/files.f
+	@status=; log=$(SCAN_DIR)/shift.log; \
+	$(call sim_check_netlist,$(SCAN_DIR)/files.f,scan_shift_tb,$(CHECKS_THREADS),$$log) || status=$$?; \
+	grep "^chain\|^SCAN" $$log || true; \
+	if [ -z "$$status" ] && grep -q "^SCAN PASS" $$log; then echo "check-scan: pass ($$log)"; \
+	else echo "check-scan: FAIL ($$log)"; exit 1; fi
+
+# The check must fail on a netlist with the scan inputs of two flops exchanged
+check-scan-fault: check-scan
+	@mkdir -p $(CHECKS_DIR)/scan-fault
+	@python3 scripts/scan_shift/swap_scan_inputs.py $(SCAN_DIR)/netlist.v $(SCAN_DIR)/chains.txt \
+	  $(CHECKS_DIR)/scan-fault/netlist.v
+	@sed 's|^$(SCAN_DIR)/netlist.v$$|$(CHECKS_DIR)/scan-fault/netlist.v|' $(SCAN_DIR)/files.f > $(CHECKS_DIR)/scan-fault/files.f
+	@log=$(CHECKS_DIR)/scan-fault/shift.log; \
+	if $(call sim_check_netlist,$(CHECKS_DIR)/scan-fault/files.f,scan_shift_tb,$(CHECKS_THREADS),$$log); then \
+	  echo "check-scan-fault: the check passed broken chains"; exit 1; fi; \
+	grep "FAIL" $$log; \
+	if [ "$$(grep -c '^chain.*FAIL$$' $$log)" = 2 ] && grep -q "^SCAN FAIL" $$log; then \
+	  echo "check-scan-fault: the check failed on the two broken chains, as it must"; \
+	else echo "check-scan-fault: the run failed for another reason ($$log)"; exit 1; fi
+
+# Distance of the collar cells from their macro's pins
+COLLAR_DIR := $(CHECKS_DIR)/collar
+check-collar: checks-layout
+	@mkdir -p $(COLLAR_DIR)
+	@status=; log=$(COLLAR_DIR)/collar.log; \
+	$(CHECKS_LEF_ENV) LAYOUT_DEF=$(CHECKS_DEF) COLLAR_CELLS=$(COLLAR_DIR)/cells.txt \
+	  openroad -exit -no_init scripts/check_collar_distance.tcl > $$log 2>&1 || status=$$?; \
+	sed -n '/^macro /,$$p' $$log; \
+	if [ -z "$$status" ] && grep -q "^COLLAR PASS" $$log; then echo "check-collar: pass ($$log)"; \
+	else echo "check-collar: FAIL ($$log)"; exit 1; fi
+
+# The check must pass with one macro's collar on its pins and fail once a cell of it is moved 20 um away
+COLLAR_FAULT_MACRO := u_iq.u_payload_lo.u_ram.u_macro
+COLLAR_FAULT_DIR := $(CHECKS_DIR)/collar-fault
+check-collar-fault: checks-layout
+	@mkdir -p $(COLLAR_FAULT_DIR)
+	@$(CHECKS_LEF_ENV) LAYOUT_DEF=$(CHECKS_DEF) COLLAR_MACROS=$(COLLAR_FAULT_MACRO) COLLAR_CELLS=$(COLLAR_FAULT_DIR)/cells.txt \
+	  openroad -exit -no_init scripts/check_collar_distance.tcl > $(COLLAR_FAULT_DIR)/placed.log 2>&1 || true
+	@test -s $(COLLAR_FAULT_DIR)/cells.txt || { echo "check-collar-fault: the check listed no collar cells"; exit 1; }
+	@$(CHECKS_LEF_ENV) LAYOUT_DEF=$(CHECKS_DEF) COLLAR_MACROS=$(COLLAR_FAULT_MACRO) COLLAR_CELLS=$(COLLAR_FAULT_DIR)/cells.txt \
+	  GOOD_DEF=$(COLLAR_FAULT_DIR)/good.def BAD_DEF=$(COLLAR_FAULT_DIR)/bad.def \
+	  openroad -exit -no_init tests/faults/collar_layout.tcl > $(COLLAR_FAULT_DIR)/layouts.log 2>&1 || \
+	  { tail -3 $(COLLAR_FAULT_DIR)/layouts.log; exit 1; }
+	@for layout in good bad; do \
+	  log=$(COLLAR_FAULT_DIR)/$$layout.log; \
+	  $(CHECKS_LEF_ENV) LAYOUT_DEF=$(COLLAR_FAULT_DIR)/$$layout.def COLLAR_MACROS=$(COLLAR_FAULT_MACRO) \
+	    openroad -exit -no_init scripts/check_collar_distance.tcl > $$log 2>&1 && result=pass || result=fail; \
+	  echo "$$layout layout: $$(grep '^COLLAR' $$log)"; \
+	  if [ $$layout = good ] && ! { [ $$result = pass ] && grep -q "^COLLAR PASS" $$log; }; then \
+	    echo "check-collar-fault: the check failed the collar placed on its pins"; exit 1; fi; \
+	  if [ $$layout = bad ] && ! { [ $$result = fail ] && grep -q "^COLLAR FAIL: 1 of 1" $$log; }; then \
+	    echo "check-collar-fault: the check did not fail the moved cell"; exit 1; fi; \
+	done
+	@echo "check-collar-fault: the check passed the collar on its pins and failed the moved cell, as it must"

@@ -1,0 +1,69 @@
+# Layout settings of mxiq for OpenROAD-flow-scripts
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+MACRO_LEF_DIR = $(PLATFORM_DIR)/lef
+MACRO_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+
+# Design
+export PLATFORM = asap7
+export DESIGN_NAME = mxiq
+export DESIGN_NICKNAME = mxiq
+export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+export NUM_CORES = 8
+
+# Libraries
+# LVT first, so flops and clock buffers are LVT; RVT for the kit cells that the RTL instantiates. No SLVT.
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(MACRO_LEF_DIR)/fakeram7_64x256.lef $(MACRO_LEF_DIR)/fakeregfile_32x46.lef
+export ADDITIONAL_LIBS = $(MACRO_LIB_DIR)/fakeram7_64x256.lib $(MACRO_LIB_DIR)/fakeregfile_32x46.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# DFFHQx4 has no scan twin, so it is barred beside the platform's own list, which would otherwise replace this one.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Floorplan
+export OUTLINE_UTILIZATION = 48
+export OUTLINE_ASPECT = 1.6
+export LAYOUT_CELL_GROWTH = 0.12
+export NORTH_BAND_SHARE = 0.38
+export SOUTH_BAND_SHARE = 0.28
+export MACRO_PIN_HALO = 0.54
+export MACRO_BACK_HALO = 1.08
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 1.08
+export CHANNEL_MOUTH_DEPTH = 4.32
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY_LB_ADDON = 0.20
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/reset_sync.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# Clock tree
+# A BUFx12-class tree. The port registers must stay within 56 ps of the mean arrival, so the tool include adds
+# its tree builder's bound on skew (CTS_TOOL_ARGS). Port budgets follow the built tree, so timing repair waits
+# for the SDC to be read again.
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
+  -sink_clustering_enable -repair_clock_nets $(CTS_TOOL_ARGS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl

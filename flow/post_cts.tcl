@@ -1,0 +1,81 @@
+# After the clock tree: macros onto the register tree, port budgets against the built tree, then timing repair
+
+set block [ord::get_db_block]
+
+# Driver of a net's clock, back through buffers and inverters; a clock gate on the way ends the search
+proc ungated_source {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} { return [$net getName] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set cell [$driver getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} { return "" }
+    set input ""
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+    }
+    set net $input
+  }
+  return ""
+}
+
+# Leaf nets of the ungated tree, each with the register clock pins that it drives
+set leaves {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+  dict lappend leaves [[$pin getNet] getName] $pin
+}
+set sources {}
+dict for {name sinks} $leaves {
+  dict set sources $name [ungated_source [$block findNet $name]]
+}
+
+# Each macro joins the leaf whose nearest register lies closest to its clock pin
+foreach entry $::macro_clock_pins {
+  lassign $entry pin root
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 1e18
+  dict for {net sinks} $leaves {
+    if {[dict get $sources $net] ne $root} continue
+    foreach sink $sinks {
+      lassign [[$sink getInst] getLocation] sink_x sink_y
+      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 942 "No leaf of the $root tree for macro [[$pin getInst] getName]"
+  }
+  $pin connect [$block findNet $best]
+}
+puts "Clock tree: [llength $::macro_clock_pins] macro clock pins joined to register leaves"
+
+# Core reset synchronizer
+# Its fence at the west edge lies at the end of a branch, where the leaf comes some 80 ps after the mean arrival.
+# Its flops launch the reset gating of every output valid and ready, so they are clocked one level up the tree.
+foreach inst [$block getInsts] {
+  if {![string match u_rst_core.* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  set pin [$inst findITerm CLK]
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set parent [[[$driver getInst] findITerm A] getNet]
+  $pin disconnect
+  $pin connect $parent
+  puts "Clock tree: [$inst getName] clocked from [$parent getName]"
+}
+
+# Port budgets and repair
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
