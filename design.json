@@ -82,7 +82,8 @@
       "+test=branch +seed=5",
       "+test=wakeup +seed=6",
       "+test=squash +seed=7",
-      "+test=resets +seed=8"
+      "+test=resets +seed=8",
+      "+test=bist_fault +seed=9 +mem_faults=bist_faults"
     ],
     "timescale": "1ns/1ps"
   },

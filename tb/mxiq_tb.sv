@@ -1738,8 +1738,9 @@ module mxiq_tb;
   endtask
 
   // One BIST run over APB; returns CYCLES
-  task automatic run_bist(output int cycles_reg, input bit second_start = 1'b0);
+  task automatic run_bist(output int cycles_reg, input bit second_start = 1'b0, input logic [31:0] expect_fail = '0);
     logic [31:0] data;
+    logic [31:0] fail_reg;
     bit busy_seen;
     int polls;
     longint write_start;
@@ -1774,20 +1775,22 @@ module mxiq_tb;
         break;
       end
     end
-    if (!data[2] || data[3] || data[4]) begin
-      fail($sformatf("BIST STATUS %b: pass %b aborted %b core reset %b", data[4:0], data[2], data[3], data[4]));
+    if (data[2] != (expect_fail == 0) || data[3] || data[4]) begin
+      fail($sformatf("BIST STATUS %b: pass %b aborted %b core reset %b, FAIL %h expected", data[4:0], data[2],
+                     data[3], data[4], expect_fail));
     end
     apb_read(REG_FAIL, data);
-    if (data != 0) begin
-      fail($sformatf("BIST FAIL register %h", data));
+    if (data != expect_fail) begin
+      fail($sformatf("BIST FAIL register %h, expected %h", data, expect_fail));
     end
+    fail_reg = data;
     apb_read(REG_CYCLES, data);
     cycles_reg = int'(data[15:0]);
     if (data[31:16] != 0) begin
       fail($sformatf("CYCLES reads %h, upper bits set", data));
     end
-    note($sformatf("BIST CYCLES %0d, ports reopened %0d cycles after the start write began", cycles_reg,
-                   bist_rise - write_start));
+    note($sformatf("BIST CYCLES %0d, FAIL %h, ports reopened %0d cycles after the start write began", cycles_reg,
+                   fail_reg, bist_rise - write_start));
     if (bist_rise < 0) begin
       fail("ports stayed closed after the BIST run");
     end else if (bist_rise < write_start + cycles_reg - 1 || bist_rise > write_end + cycles_reg + 60) begin
@@ -1844,6 +1847,67 @@ module mxiq_tb;
     load_all_tiles();
     randomize_settings(30, 20);
     run_random(250);
+  endtask
+
+  // BIST runs against the read faults of a table that the macro models also load
+  task automatic test_bist_fault();
+    string table_name;
+    string line;
+    string path;
+    int fd;
+    int fail_bit;
+    int word;
+    int bit_index;
+    int first;
+    int last;
+    int step;
+    int passes;
+    int cycles_reg;
+    int cycles_first;
+    logic [31:0] expect_fail [int];
+
+    if (!$value$plusargs("mem_faults=%s", table_name)) begin
+      fail("bist_fault needs +mem_faults=TABLE");
+      return;
+    end
+    fd = $fopen({"tests/cases/", table_name, ".txt"}, "r");
+    if (fd == 0) begin
+      fail($sformatf("no fault table tests/cases/%s.txt", table_name));
+      return;
+    end
+    passes = 0;
+    while ($fgets(line, fd) != 0) begin
+      if ($sscanf(line, "%d %s %d %d %d %d %d", fail_bit, path, word, bit_index, first, last, step) == 7) begin
+        if (fail_bit < 0 || fail_bit >= 2 * num_banks + 2 || first < 1) begin
+          fail($sformatf("fault table line out of range: %s", line));
+        end
+        for (int p = first; p <= last; p++) begin
+          if (!expect_fail.exists(p)) expect_fail[p] = '0;
+          expect_fail[p][fail_bit] = 1'b1;
+        end
+        passes = last > passes ? last : passes;
+      end
+    end
+    $fclose(fd);
+
+    // One clean run after the last fault
+    passes++;
+    note($sformatf("fault table %s: %0d BIST runs", table_name, passes));
+    for (int p = 1; p <= passes; p++) begin
+      if (!expect_fail.exists(p)) expect_fail[p] = '0;
+      run_bist(cycles_reg, 1'b0, expect_fail[p]);
+      if (p == 1) begin
+        cycles_first = cycles_reg;
+      end else if (cycles_reg != cycles_first) begin
+        fail($sformatf("BIST run %0d took %0d cycles, the first %0d", p, cycles_reg, cycles_first));
+      end
+      drain();
+    end
+
+    // Traffic on the fault-free macros
+    load_all_tiles();
+    randomize_settings(30, 20);
+    run_random(200);
   endtask
 
   task automatic test_random();
@@ -2363,6 +2427,7 @@ module mxiq_tb;
       "workload": test_workload();
       "latency": test_latency();
       "bist": test_bist();
+      "bist_fault": test_bist_fault();
       "random": test_random();
       "stalls": test_stalls();
       "branch": test_branch();
