@@ -1,0 +1,51 @@
+Runs
+====
+
+One row for each layout run that decided something. Timing is the flow's own report at the slow corner (SS, 0.63 V,
+100 C) in the ``func`` mode unless a sign-off run is named, hold at SS and FF. Overflow is the global router's count of
+tracks over the derated capacity. Area is the core. The records beside this page give the paths, the diagnosis and
+the fix of each run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL and flow
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold SS / FF (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Core (um2)
+   * - `r01 <r01_first_placement.rst>`_
+     - first complete RTL, flow of the first placement
+     - placement
+     - -76.7
+     - -1,510
+     - +28.3 / not run
+     - not run
+     - not run
+     - 67,235 synthesized
+     - 78,716
+   * - `r02 <r02_bank_count.rst>`_
+     - bc44c57, clock gating in synthesis
+     - synthesis at 6, 8 and 10 banks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 53,911 / 59,170 / 65,636
+     - 
+   * - `r03 <r03_first_gds.rst>`_
+     - bc44c57, 88b0fda
+     - GDS, then a whole sign-off run
+     - +34.2
+     - 0
+     - +29.2 / +12.0
+     - 556
+     - 0 router, 0 deck
+     - 86,761 placed (59,152 synthesized)
+     - 78,523
