@@ -1,0 +1,3 @@
+# Verilog netlist of a saved layout stage
+read_db $::env(LAYOUT_DB)
+write_verilog $::env(NETLIST)
