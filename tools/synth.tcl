@@ -28,6 +28,10 @@ read_rtl -top $::env(SYNTH_TOP) {*}$parameters {*}$::env(SYNTH_RTL)
 if {$::env(SYNTH_KEEP_UNITS) ne ""} {
   set_keep_hierarchy {*}$::env(SYNTH_KEEP_UNITS)
 }
+
+# Each collar keeps its own mux and trees. Flat, the tool merged the address and enable muxes of the two macros of
+# a bank, which sit in opposite halves of the die, so no placement could keep them beside both.
+set_keep_hierarchy mxiq_sram_collar mxiq_regfile_collar
 link_design $::env(SYNTH_TOP)
 
 # The collar observation flops have no reader but scan, which is stitched only in layout.
