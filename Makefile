@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include checks.mk
+include ci.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -45,7 +46,7 @@ FLOW_RESULTS := $(BUILD_DIR)/results/asap7/mxiq/base
 FLOW_LOGS := $(BUILD_DIR)/logs/asap7/mxiq/base
 FLOW_REPORTS := $(BUILD_DIR)/reports/asap7/mxiq/base
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/reset_sync.tcl flow/place_repair.tcl flow/scan_stitch.tcl flow/export_def.tcl
+PLACE_INPUTS := flow/fences.tcl flow/collar_fence.tcl flow/reset_sync.tcl flow/place_repair.tcl flow/scan_stitch.tcl flow/export_def.tcl
 CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl flow/shift_hold.tcl constraints/shift.sdc
 ORFS = cd $(BUILD_DIR) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(BUILD_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) \
@@ -68,7 +69,7 @@ define stage
 endef
 
 .PHONY: synth synth-units bank-counts floorplan place timing picture check-place check-floorplan check-floorplan-fault ci-flow \
-  cts groute channels route gds picture-final check-vt check-vt-fault bumps signoff clean
+  cts groute channels route gds picture-final check-vt check-vt-fault bumps ir-groups ir-groups-fault signoff clean
 
 synth:
 	$(call stage,synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(SYNTH_NETLIST),\
@@ -206,6 +207,32 @@ bumps: floorplan
 	LAYOUT_DB=$(FLOW_RESULTS)/2_floorplan.odb BUMP_PITCH=$(BUMP_PITCH) BUMPS_FILE=$(BUILD_DIR)/bumps.toml \
 	  $(PNR_TOOL) -exit $(abspath flow/bumps.tcl) > $(FLOW_LOGS)/bumps.log 2>&1 || { tail -5 $(FLOW_LOGS)/bumps.log; exit 1; }
 	@grep Bumps: $(FLOW_LOGS)/bumps.log
+
+# Static IR drop at the bump sites: the functional case with every macro at its stated power, then each BIST group
+# with only its own macros on. The check must fail when the block is fed from a single bump a rail.
+IR_DIR := $(BUILD_DIR)/ir
+POWER_LIB_FILES := $(filter-out %SEQ_SLVT%,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_[LR]VT_TT_nldm_2*.lib*)) \
+  $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeregfile_32x46.lib
+IR_ENV = LAYOUT_DB=$(FLOW_RESULTS)/6_final.odb LAYOUT_SPEF=$(FLOW_RESULTS)/6_final.spef \
+  MODE_SDC=$(abspath constraints/func.sdc) POWER_LIB_FILES="$(POWER_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR)
+
+ir-groups: gds bumps
+	@mkdir -p $(IR_DIR)
+	@$(IR_ENV) BUMPS_FILE=$(BUILD_DIR)/bumps.toml IR_DIR=$(IR_DIR) \
+	  $(PNR_TOOL) -exit $(abspath flow/ir_bist_groups.tcl) > $(IR_DIR)/ir_groups.log 2>&1 || status=$$?; \
+	grep -E '^(case|func|group[0-9]|IR) ' $(IR_DIR)/ir_groups.log; exit $${status:-0}
+
+ir-groups-fault: gds bumps
+	@mkdir -p $(IR_DIR)/fault
+	@{ grep -v '^sources' $(BUILD_DIR)/bumps.toml; \
+	  for net in VDD VSS; do grep "^sources.$$net" $(BUILD_DIR)/bumps.toml | sed -E 's/\], \[.*\]$$/]]/'; done; } \
+	  > $(IR_DIR)/fault/bumps.toml
+	@if $(IR_ENV) BUMPS_FILE=$(IR_DIR)/fault/bumps.toml IR_DIR=$(IR_DIR)/fault \
+	  $(PNR_TOOL) -exit $(abspath flow/ir_bist_groups.tcl) > $(IR_DIR)/fault/ir_groups.log 2>&1; then \
+	  echo "ir-groups-fault: the check passed a block fed from one bump a rail"; exit 1; fi
+	@if grep -q "^IR FAIL" $(IR_DIR)/fault/ir_groups.log; then \
+	  echo "ir-groups-fault: the check failed on one bump a rail, as it must"; \
+	else echo "ir-groups-fault: the run failed for another reason ($(IR_DIR)/fault/ir_groups.log)"; exit 1; fi
 
 signoff:
 	@echo "$@: not written yet"; exit 1

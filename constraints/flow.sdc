@@ -9,6 +9,7 @@ set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] ports.sdc]
 source [file join [file dirname [info script]] asynchronous.sdc]
+source [file join [file dirname [info script]] observation.sdc]
 
 # Scan enable
 # It is constant in the functional modes and shifts at 100 MHz, so one functional period for its buffer tree keeps

@@ -14,3 +14,4 @@ set_case_analysis 1 $collar_select
 
 source [file join [file dirname [info script]] ports.sdc]
 source [file join [file dirname [info script]] asynchronous.sdc]
+source [file join [file dirname [info script]] observation.sdc]

@@ -21,5 +21,4 @@ set_input_delay {*}$outside -min 0 [get_ports {rst_n presetn}]
 
 # In test mode the synchronizers' outputs are bypassed, so their own flops feed nothing that is used, and the
 # removal checks of their clears, from the tester's reset or from the core synchronizer, tell nothing.
-set synchronizers [get_cells {u_rst_core.* u_rst_apb.* u_apb.u_core_rst_sync.*} -filter "is_sequential == true"]
-set_false_path -hold -to [get_pins -of_objects $synchronizers -filter "name == RESETN"]
+set_false_path -hold -to [get_pins {u_rst_core.*/RESETN u_rst_apb.*/RESETN u_apb.u_core_rst_sync.*/RESETN}]

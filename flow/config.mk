@@ -46,7 +46,8 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.20
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/reset_sync.tcl
+export COLLAR_REACH = 9.0
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/fences.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 

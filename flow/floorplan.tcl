@@ -4,6 +4,21 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# Collar observation flops
+# Nothing reads them until the scan chains are stitched after global placement, so the dead logic removal of the
+# floorplan step would take them and their XOR trees away. They are kept here and released by the scan swap.
+set observers 0
+foreach inst [$block getInsts] {
+  if {[string match *.obs_q* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 1
+    incr observers
+  }
+}
+if {$observers == 0} {
+  utl::error FLW 904 "No collar observation flops in the netlist"
+}
+puts "Collar observation flops kept: $observers"
+
 # Snap a length in microns up or down to a grid given in microns
 proc snap_up {value grid} { expr {ceil($value / $grid - 1e-9) * $grid} }
 proc snap_down {value grid} { expr {floor($value / $grid + 1e-9) * $grid} }

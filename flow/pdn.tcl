@@ -7,15 +7,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cell grid
-# Signals of the read crossbar cross the macro rows on M5 to M7, so the straps there are thin and far apart.
+# The drop is set by two spans of thin metal: the M1 and M2 rails out to the nearest M5 strap, and the M8 and M9
+# mesh out from each bump. M5 straps stand 5.4 um apart so that no rail carries current further than 2.7 um. M8
+# and M9 carry nothing but power, so they are filled with straps at the widest that the deck allows.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -27,12 +29,17 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grids
-# The macros' supply pins are M4 stripes across the whole macro, reached by M5 straps over it.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeregfile_32x46} \
-  -halo {0.5 0.5 0.5 0.5}
+# The macros' supply pins are M4 stripes across the whole macro, reached by M5 straps over it. A payload macro is
+# only 6 um wide, so its straps are closer.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram7_64x256} -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+define_pdn_grid -name payload -voltage_domains CORE -macro -cells {fakeregfile_32x46} -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid payload -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid payload -layers {M4 M5}
+add_pdn_connect -grid payload -layers {M5 M6}
 
 # The platform gives M8 and M9 no resistance, which stops the drop analysis; these are the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3

@@ -2,6 +2,7 @@
 
 estimate_parasitics -placement
 repair_timing_helper -setup
+source [file join [file dirname [info script]] collar_fence.tcl]
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement

@@ -30,10 +30,16 @@ foreach inst [$block getInsts] {
 }
 set sources {}
 dict for {name sinks} $leaves {
-  dict set sources $name [ungated_source [$block findNet $name]]
+  set net [$block findNet $name]
+  if {[$net getFirstOutput] eq "NULL"} continue
+  dict set sources $name [ungated_source $net]
 }
 
-# Each macro joins the leaf whose nearest register lies closest to its clock pin
+# Each macro gets a clock buffer of its own, a copy of the driver of the leaf whose nearest register lies closest
+# to its clock pin, fed from the same net as that driver. A macro clock pin loads as much as fifty registers, so
+# hung on the leaf itself it made the leaf and its registers late against the rest of the tree, and hold repair
+# padded every path into them.
+set macro_buffers 0
 foreach entry $::macro_clock_pins {
   lassign $entry pin root
   set box [$pin getBBox]
@@ -42,7 +48,7 @@ foreach entry $::macro_clock_pins {
   set best ""
   set best_distance 1e18
   dict for {net sinks} $leaves {
-    if {[dict get $sources $net] ne $root} continue
+    if {![dict exists $sources $net] || [dict get $sources $net] ne $root} continue
     foreach sink $sinks {
       lassign [[$sink getInst] getLocation] sink_x sink_y
       set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
@@ -55,9 +61,31 @@ foreach entry $::macro_clock_pins {
   if {$best eq ""} {
     utl::error FLW 942 "No leaf of the $root tree for macro [[$pin getInst] getName]"
   }
-  $pin connect [$block findNet $best]
+  set leaf [$block findNet $best]
+  set driver [[$leaf getFirstOutput] getInst]
+  set input ""
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+  }
+  if {![regexp {^BUF} [[$driver getMaster] getName]] || $input eq ""} {
+    $pin connect $leaf
+    continue
+  }
+  set name [regsub -all {[^A-Za-z0-9_]} "[[$pin getInst] getName]_[[$pin getMTerm] getName]" _]
+  set buffer [odb::dbInst_create $block [$driver getMaster] "clock_buffer_$name"]
+  set net [odb::dbNet_create $block "clock_$name"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set group [$block findGroup "collar_[regsub {\.u_ram\.u_macro$} [[$pin getInst] getName] {}]"]
+  if {$group ne "NULL"} { $group addInst $buffer }
+  incr macro_buffers
 }
-puts "Clock tree: [llength $::macro_clock_pins] macro clock pins joined to register leaves"
+global_connect
+puts "Clock tree: [llength $::macro_clock_pins] macro clock pins on $macro_buffers buffers of their own beside the register leaves"
 
 # Core reset synchronizer
 # Its fence at the west edge lies at the end of a branch, where the leaf comes some 80 ps after the mean arrival.
@@ -78,4 +106,5 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 repair_timing_helper
+source [file join [file dirname [info script]] collar_fence.tcl]
 detailed_placement

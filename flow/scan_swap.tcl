@@ -22,6 +22,7 @@ foreach inst [$block getInsts] {
   foreach pin {CLK D QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
+  $inst setDoNotTouch 0
   odb::dbInst_destroy $inst
   set flop [odb::dbInst_create $block $twin $inst_name]
   dict for {pin net} $nets {
@@ -73,3 +74,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Scan swap: $swapped flops now scan flops, $left sequential cells left without scan"
+
+# The observation flops were rebuilt above, which took their timing exception with them, and the constraints that
+# the later steps read are written from this session.
+source [file join [file dirname $::env(FLOW_SDC)] observation.sdc]
