@@ -19,11 +19,6 @@ set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
-# The core reset also holds apb_pready low at once, through the clear of the APB side's core reset synchronizer.
-# That path starts on clk and ends at a port timed on pclk, so the bound above would count the port's 4 ns output
-# delay against one core period. It gets the same core period inside the block as every other crossing.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_ports apb_pready] [expr {$clk_period + 4000}]
-
 # Scan data reaches the APB flops across the crossing too, but they take it only while scan_en is high, which no
 # mode that runs pclk allows. The shift constraints time that path on clk, so here it is held to one pclk period.
 set_max_delay -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks pclk] $pclk_period
