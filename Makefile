@@ -234,8 +234,23 @@ ir-groups-fault: gds bumps
 	  echo "ir-groups-fault: the check failed on one bump a rail, as it must"; \
 	else echo "ir-groups-fault: the run failed for another reason ($(IR_DIR)/fault/ir_groups.log)"; exit 1; fi
 
-signoff:
-	@echo "$@: not written yet"; exit 1
+# Whole sign-off of the routed block, then the project's own checks of what sign-off does not measure
+SIGNOFF_OUT ?= build/signoff/mxiq
+OWN_CHECKS := check-xprop check-xprop-fault check-scan check-scan-fault check-collar check-collar-fault \
+  check-observation check-observation-fault check-floorplan check-floorplan-fault check-vt check-vt-fault \
+  ir-groups ir-groups-fault
+signoff: gds picture-final bumps
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	status=0; \
+	  signoff run signoff/mxiq.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD_DIR)/signoff.log || status=1; \
+	  passed=0; failed=0; \
+	  for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check BUILD=$(BUILD) CHECKS_LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def \
+	      > $(BUILD_DIR)/$$check.log 2>&1; then passed=$$((passed + 1)); echo "PASS $$check"; \
+	    else failed=$$((failed + 1)); echo "FAIL $$check ($(BUILD_DIR)/$$check.log)"; fi; \
+	  done; \
+	  echo "own checks: $$passed passed, $$failed failed"; \
+	  [ $$status -eq 0 ] && [ $$failed -eq 0 ]
 
 clean:
 	rm -rf $(BUILD_DIR)

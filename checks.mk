@@ -1,4 +1,4 @@
-# Checks of the project's own beyond sign-off: four-state reset, scan shift and collar distance
+# Checks of the project's own beyond sign-off: four-state reset, scan shift, collar distance and observation flops
 
 include tools/sim_checks.mk
 
@@ -12,11 +12,11 @@ CHECKS_CELL_LEFS = $(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 CHECKS_LEF_ENV = TECH_LEF=$(CHECKS_TECH_LEF) CELL_LEFS="$(CHECKS_CELL_LEFS)"
 
 # Layout under check, copied first because the flow may write it again meanwhile
-CHECKS_LAYOUT_DEF ?= build/flow/results/asap7/mxiq/base/3_place.def
+CHECKS_LAYOUT_DEF ?= build/flow/results/asap7/mxiq/base/6_final.def
 CHECKS_DEF := $(CHECKS_DIR)/layout/layout.def
 
-.PHONY: check-xprop check-xprop-fault check-scan check-scan-fault check-collar check-collar-fault checks-layout \
-  checks-cells
+.PHONY: check-xprop check-xprop-fault check-scan check-scan-fault check-collar check-collar-fault check-observation \
+  check-observation-fault checks-layout checks-cells
 
 checks-layout:
 	@test -f $(CHECKS_LAYOUT_DEF) || { echo "checks: no layout at $(CHECKS_LAYOUT_DEF)"; exit 1; }
@@ -83,7 +83,7 @@ check-scan: checks-layout checks-cells
 	@$(CHECKS_LEF_ENV) LAYOUT_DEF=$(CHECKS_DEF) NETLIST=$(SCAN_DIR)/netlist.v CHAIN_ORDER=$(SCAN_DIR)/chains.txt \
 	  CHAIN_HEADER=$(SCAN_DIR)/chains.svh openroad -exit -no_init scripts/scan_shift/chains.tcl > $(SCAN_DIR)/chains.log 2>&1 || \
 	  { grep "SCAN FAIL\|ERROR\|Error" $(SCAN_DIR)/chains.log; echo "check-scan: FAIL in the chain trace"; exit 1; }
-	@grep "^Scan chains" $(SCAN_DIR)/chains.log
+	@grep "^Scan chains\|^Observation flops" $(SCAN_DIR)/chains.log
 	@printf '%s\n' $(CHECKS_NETLIST_MODELS) $(SCAN_DIR)/netlist.v +incdir+$(SCAN_DIR) scripts/scan_shift/scan_shift_tb.sv \
 	  > $(SCAN_DIR)/files.f
 	@status=; log=$(SCAN_DIR)/shift.log; \
@@ -140,3 +140,33 @@ check-collar-fault: checks-layout
 	    echo "check-collar-fault: the check did not fail the moved cell"; exit 1; fi; \
 	done
 	@echo "check-collar-fault: the check passed the collar on its pins and failed the moved cell, as it must"
+
+# Observation flops reach only scan inputs and scan outputs, which backs their false setup paths
+# Eight flops on each of the 16 bank macros and four on each of the two payload macros.
+OBSERVATION_DIR := $(CHECKS_DIR)/observation
+OBSERVATION_ENV = $(CHECKS_LEF_ENV) MODE_SDCS="constraints/func.sdc constraints/bist.sdc" OBSERVATION_FLOPS=136
+check-observation: checks-layout
+	@mkdir -p $(OBSERVATION_DIR)
+	@status=; log=$(OBSERVATION_DIR)/observation.log; \
+	$(OBSERVATION_ENV) LAYOUT_DEF=$(CHECKS_DEF) openroad -exit -no_init scripts/check_observation.tcl > $$log 2>&1 || status=$$?; \
+	grep "^Observation\|^OBSERVATION" $$log || true; \
+	if [ -z "$$status" ] && grep -q "^OBSERVATION PASS" $$log; then echo "check-observation: pass ($$log)"; \
+	else echo "check-observation: FAIL ($$log)"; exit 1; fi
+
+# The check must fail once a scan flop's D pin reads an observation flop
+OBSERVATION_FAULT_DIR := $(CHECKS_DIR)/observation-fault
+check-observation-fault: checks-layout
+	@mkdir -p $(OBSERVATION_FAULT_DIR)
+	@$(CHECKS_LEF_ENV) LAYOUT_DEF=$(CHECKS_DEF) BAD_DEF=$(OBSERVATION_FAULT_DIR)/bad.def \
+	  openroad -exit -no_init tests/faults/observation_layout.tcl > $(OBSERVATION_FAULT_DIR)/layout.log 2>&1 || \
+	  { tail -3 $(OBSERVATION_FAULT_DIR)/layout.log; exit 1; }
+	@grep "^observation layout" $(OBSERVATION_FAULT_DIR)/layout.log
+	@log=$(OBSERVATION_FAULT_DIR)/observation.log; \
+	pin=$$(sed -n 's|^observation layout: \(.*\)/D now reads .*|\1/D|p' $(OBSERVATION_FAULT_DIR)/layout.log); \
+	if $(OBSERVATION_ENV) LAYOUT_DEF=$(OBSERVATION_FAULT_DIR)/bad.def \
+	  openroad -exit -no_init scripts/check_observation.tcl > $$log 2>&1; then \
+	  echo "check-observation-fault: the check passed a functional load"; exit 1; fi; \
+	grep "^OBSERVATION" $$log; \
+	if [ -n "$$pin" ] && grep -qF "drives $$pin" $$log; then \
+	  echo "check-observation-fault: the check failed on $$pin, as it must"; \
+	else echo "check-observation-fault: the run failed for another reason ($$log)"; exit 1; fi

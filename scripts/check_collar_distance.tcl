@@ -10,53 +10,19 @@ set limit 10.0
 set macro_filter [expr {[info exists ::env(COLLAR_MACROS)] ? $::env(COLLAR_MACROS) : "*"}]
 
 proc is_buffer {inst} {
-  regexp {^(BUF|HB|CKBUF|INV|CKINV)} [[$inst getMaster] getName]
+  regexp {^(BUF|HB)} [[$inst getMaster] getName]
 }
 
-# Corners of a box in um
+# Box in um
 proc corners {box} {
   global dbu
   list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
     [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]
 }
 
-# Standard cells driving a net, back through buffers and inverters
-proc drivers {net} {
-  set found {}
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} { return {} }
-  set inst [$driver getInst]
-  if {[string match TIE* [[$inst getMaster] getName]]} { return {} }
-  lappend found $inst
-  if {[is_buffer $inst]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend found {*}[drivers [$iterm getNet]]
-      }
-    }
-  }
-  return $found
-}
-
-# Nets reached from a net through buffers and inverters
-proc buffered_nets {net} {
-  set nets [list $net]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[is_buffer $inst]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend nets {*}[buffered_nets [$output getNet]]
-        }
-      }
-    }
-  }
-  return $nets
-}
-
-# Named collar cells, by collar path
-# A collar path is the macro's name less its wrapper and macro levels.
+# Standard cells by collar path
+# Synthesis keeps the collar modules apart, so every cell of a collar carries the collar's instance path. The
+# path is the macro's name less its wrapper and macro levels.
 set collars {}
 foreach macro [$block getInsts] {
   if {[[$macro getMaster] isBlock]} {
@@ -78,7 +44,7 @@ foreach inst [$block getInsts] {
 set cell_list [expr {[info exists ::env(COLLAR_CELLS)] ? [open $::env(COLLAR_CELLS) w] : ""}]
 set failures 0
 set macros 0
-puts [format "%-44s %6s %6s %6s %6s %6s %9s  %s" macro named mux obs cmp cells "worst um" "worst cell"]
+puts [format "%-44s %6s %6s %6s %6s %9s  %s" macro collar buffer mux cells "worst um" "worst cell"]
 
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
@@ -86,7 +52,6 @@ foreach macro [$block getInsts] {
   if {![string match $macro_filter $macro_name]} continue
   incr macros
 
-  # Collar path: the wrapper and macro sit below it
   set collar [regsub {\.u_ram\.u_macro$} $macro_name {}]
   if {$collar eq $macro_name} {
     puts "COLLAR FAIL: $macro_name is not a collar's macro"
@@ -94,71 +59,48 @@ foreach macro [$block getInsts] {
     continue
   }
 
-  # Signal pins of the macro
+  # Signal pin shapes
   set pins {}
   set input_nets {}
-  set output_nets {}
   foreach iterm [$macro getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} continue
+    foreach shape [$iterm getGeometries] {
+      lappend pins [corners [lindex $shape 1]]
+    }
     set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    lappend pins [corners [$iterm getBBox]]
-    if {[$iterm isInputSignal]} {
-      # Clock pins and pins tied to a constant have no collar mux
-      set driver [$net getFirstOutput]
-      if {[string match *clk [[$iterm getMTerm] getName]]} continue
-      if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} continue
+    if {$net ne "NULL" && [$iterm isInputSignal] && [$iterm getSigType] ne "CLOCK" &&
+        ![string match *clk [[$iterm getMTerm] getName]]} {
       lappend input_nets $net
-    } else {
-      lappend output_nets $net
     }
   }
 
   # Collar cells
-  # The flat netlist keeps the collar path only on its flops, so the gates are found by their connections
-  # instead: the mux level drives the macro inputs, the observation trees read them, and the comparator reads
-  # the macro outputs together with its expected bit.
+  # Beside the cells on the collar's path, the layout can put buffers on a macro input net and rebuild the mux
+  # gate that drives one under a name of its own. Both are collar cells, found back from the macro input pins.
   set members {}
-  set count [dict create named 0 mux 0 obs 0 cmp 0]
   foreach inst [dict get $collars $collar] {
-    dict set members [$inst getName] [list $inst named]
+    dict set members [$inst getName] [list $inst collar]
   }
   foreach net $input_nets {
-    foreach inst [drivers $net] {
-      if {[[$inst getMaster] isBlock]} continue
-      if {![dict exists $members [$inst getName]]} { dict set members [$inst getName] [list $inst mux] }
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {$inst eq $macro || ![$iterm isInputSignal] || [[$inst getMaster] isBlock]} continue
-      if {![dict exists $members [$inst getName]]} { dict set members [$inst getName] [list $inst obs] }
-    }
-  }
-  set expect_nets {}
-  foreach name [dict keys $members] {
-    if {[string match "${collar}.expect_q*" $name]} {
-      set flop [lindex [dict get $members $name] 0]
-      foreach iterm [$flop getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-          lappend expect_nets {*}[buffered_nets [$iterm getNet]]
-        }
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      set name [$inst getName]
+      if {[dict exists $members $name] || [[$inst getMaster] isBlock] ||
+          [string match TIE* [[$inst getMaster] getName]]} break
+      if {![is_buffer $inst]} {
+        dict set members $name [list $inst mux]
+        break
       }
-    }
-  }
-  foreach net $output_nets {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {$inst eq $macro || ![$iterm isInputSignal]} continue
-      foreach other [$inst getITerms] {
-        if {[$other isInputSignal] && [$other getNet] in $expect_nets} {
-          if {![dict exists $members [$inst getName]]} { dict set members [$inst getName] [list $inst cmp] }
-          break
-        }
-      }
+      dict set members $name [list $inst buffer]
+      set net [[$inst findITerm A] getNet]
+      if {$net eq "NULL"} break
     }
   }
 
-  # Worst distance to the nearest signal pin
+  # Worst distance to the nearest pin shape
+  set count [dict create collar 0 buffer 0 mux 0]
   set worst -1.0
   set worst_cell ""
   dict for {name member} $members {
@@ -166,6 +108,7 @@ foreach macro [$block getInsts] {
     dict incr count $kind
     lassign [corners [$inst getBBox]] x_low y_low x_high y_high
     set nearest Inf
+    set nearest_pin {}
     foreach pin $pins {
       lassign $pin pin_x_low pin_y_low pin_x_high pin_y_high
       set dx [expr {max(0.0, $pin_x_low - $x_high, $x_low - $pin_x_high)}]
@@ -185,11 +128,13 @@ foreach macro [$block getInsts] {
     }
   }
 
-  set total [dict size $members]
-  puts [format "%-44s %6d %6d %6d %6d %6d %9.2f  %s" $macro_name [dict get $count named] [dict get $count mux] \
-    [dict get $count obs] [dict get $count cmp] $total $worst $worst_cell]
-  if {[dict get $count named] == 0 || [dict get $count mux] == 0} {
-    puts "COLLAR FAIL: no collar cells found for $macro_name"
+  puts [format "%-44s %6d %6d %6d %6d %9.2f  %s" $macro_name [dict get $count collar] [dict get $count buffer] \
+    [dict get $count mux] [dict size $members] $worst $worst_cell]
+  if {[llength $pins] == 0} {
+    puts "COLLAR FAIL: $macro_name has no signal pin shapes"
+    incr failures
+  } elseif {[dict get $count collar] == 0} {
+    puts "COLLAR FAIL: no cells on the collar path $collar"
     incr failures
   } elseif {$worst > $limit} {
     incr failures
@@ -202,7 +147,7 @@ if {$macros == 0} {
   exit 1
 }
 if {$failures > 0} {
-  puts "COLLAR FAIL: $failures of $macros macros have collar cells beyond $limit um of their pins"
+  puts "COLLAR FAIL: $failures of $macros macros have collar cells beyond $limit um of their pins or no collar"
   exit 1
 }
 puts "COLLAR PASS: every collar cell of $macros macros within $limit um of its macro's pins"

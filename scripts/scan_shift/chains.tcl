@@ -3,7 +3,16 @@
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) { read_lef $lef }
 read_def $::env(LAYOUT_DEF)
-write_verilog $::env(NETLIST)
+
+# Netlist without the cells that hold no logic
+# Fill, decap and tap cells have no model for the simulator, and the routed layout has some 200,000 of them.
+set no_logic {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} { lappend no_logic [$master getName] }
+  }
+}
+write_verilog -remove_cells $no_logic $::env(NETLIST)
 
 set block [ord::get_db_block]
 set chain_count 16
@@ -105,8 +114,14 @@ close $header
 # Scan flops left off every chain, and flops without scan
 set unchained 0
 set plain {}
+set observers 0
+set observers_chained 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string first obs_q [$inst getName]] >= 0} {
+    incr observers
+    if {[dict exists $visited_all [$inst getName]]} { incr observers_chained }
+  }
   if {[string match SDF* [$master getName]]} {
     if {![dict exists $visited_all [$inst getName]]} {
       if {$unchained < 10} { puts "SCAN FAIL: [$inst getName] is on no chain" }
@@ -120,7 +135,12 @@ if {$unchained > 0} {
   puts "SCAN FAIL: $unchained scan flops on no chain"
   incr failures
 }
+if {$observers == 0 || $observers_chained < $observers} {
+  puts "SCAN FAIL: [expr {$observers - $observers_chained}] of $observers collar observation flops on no chain"
+  incr failures
+}
 puts "Scan chains: lengths [join $lengths { }], [tcl::mathfunc::max {*}$lengths] at most, [llength $plain] flops without scan"
+puts "Observation flops on chains: $observers_chained of $observers"
 foreach name $plain { puts "  without scan: $name" }
 if {$failures > 0} {
   puts "SCAN FAIL: $failures faults in the chain structure"
