@@ -21,11 +21,18 @@ Bank                                two ``fakeram7_64x256`` (bits 255:0 and 511:
 Queue payload                       two ``fakeregfile_32x46``, 92 bits per entry
 Issue queue and rename log          32 entries each
 Branch tags and checkpoints         16
+Standard cells                      68,174 synthesized, 92,833 routed (flow commit aab4334)
+Core                                356.400 x 224.640 um
+Die                                 360.720 x 228.960 um
 ==================================  ============================================================
 
-The bank count moves the size most. We synthesize first at 8 banks and then set ``NUM_BANKS`` to the allowed value
-whose synthesized count comes nearest to 50,000 standard cells. Each bank adds about 3,000 cells. Note that the
-sustained kernel below needs 8 banks or more (see `Sustained kernel`_).
+The bank count moves the size most. We synthesized RTL commit bc44c57 flat at 6, 8 and 10 banks (run r02) and got
+53,911, 59,170 and 65,636 cells, so each bank adds about 2,600 to 3,200. Six banks come nearest to the target of 50,000 cells, but the
+reference model runs the sustained kernel at 79% of the row rate with 6 banks and at 97% with 7 (see
+`Sustained kernel`_), so ``NUM_BANKS`` stays at 8. Synthesis keeps the two collar modules apart for placement (see
+`Memory test`_), which brings the 8-bank netlist to 68,174 cells, 15,902 of them registers. Layout then adds the
+clock tree, 7,294 hold buffers and the repair buffers, and the routed block of flow commit aab4334 holds 92,833
+standard cells, not counting fill and tap cells.
 
 Units
 -----
@@ -61,9 +68,10 @@ Cycle  Step
 7      Row 0 shown on ``mu_opa`` and ``mu_opb``
 =====  ==============================================================================
 
-Dispatch to first operand row is therefore 7 cycles against the limit of 9. The two spare cycles are kept for layout,
-in case a long path needs one more register. The testbench measures the figure as the cycle of the first
-``mu_op_valid`` of the compute less its dispatch cycle.
+Dispatch to first operand row is therefore 7 cycles against the limit of 9, and the ``latency`` run of the testbench
+measures 7 on RTL commit bc44c57. The two spare cycles are kept for layout, in case a long path needs one more
+register. The testbench measures the figure as the cycle of the first ``mu_op_valid`` of the compute less its dispatch
+cycle.
 
 A load follows the same steps to cycle 3 and takes rows from ``ld_*`` from cycle 4 on. A store reads its rows like a
 compute and shows row 0 on ``st_*`` in cycle 7.
@@ -153,16 +161,23 @@ result write. The arbiter serves them in age order (issue sequence number, compa
 all the banks it asks for or none, so the compute pair is granted whole. The oldest operation therefore always
 progresses and none starves. The model counts a request that loses its bank to another as one bank conflict.
 
-Read ports, credits and skid buffers
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Read ports, credits and skid rows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A row read granted in cycle 4 is in the north band (or south band) register at the end of cycle 5 and in the port
-register at the end of cycle 6. The port's ready can fall in any cycle, and two or three rows are already on their way
-by then, so every read port (operand pair, store) works on credits. It holds four credits, one for each place a row can
-wait: the band register (which holds its row while the port stage is full), the port register and a two-row skid buffer
-behind it. A credit is taken at the grant and returned when the row is transferred at the pin, and arbitration sees the
-return in the next cycle. That loop is four cycles long (grant in cycle 4, transfer in cycle 7, new grant in cycle 8),
-so four credits sustain one row a cycle, and a port whose ready falls never loses or repeats a row.
+A row read granted in cycle 4 is in the north band (or south band) register at the end of cycle 5 and in the port's
+output register at the end of cycle 6, so it shows at the pin in cycle 7. The band register is loaded on every read
+and cannot hold its row, so every row that is on its way when the port's ready falls must find a place behind the
+output register. Each read port (the operand pair and the store port) therefore has its output register with three
+skid rows behind it (the sequencer's parameter ``SKID_ROWS``) and works on four credits, one for each of these places.
+A credit is taken at the grant and returned when the row is transferred at the pin, and arbitration sees the return
+in the next cycle.
+
+The loop from a grant to the next grant on the same credit is four cycles long (grant in cycle 4, transfer in cycle 7,
+new grant in cycle 8), so four credits are just enough for one row a cycle. As an example, rows are granted in cycles 4
+to 7 and ``mu_op_ready`` falls in cycle 7. The row of cycle 4 waits in the output register, and the rows of cycles 5, 6
+and 7 arrive one a cycle behind it and fill the three skid rows. No credit is left, so no row is granted in cycle 8, and
+none is lost or repeated. The plan had two skid rows and counted the band register as a place to wait (Design review,
+BR-1).
 
 Input ports and skid registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -245,37 +260,54 @@ k    C.a   C.b   C.res   L     S
 5    5     0     1       2     4
 ===  ====  ====  ======  ====  ====
 
-Over a window of 2,088 cycles every port moves one row a cycle (``row_rate_pct`` 100) with no bank conflict. The
-same holds for result latencies from 1 to 12 cycles. From 16 cycles on the rate drops (89% at 16 cycles). At 9 and 10 banks the kernel also runs at full rate. At 6 and 7 banks it
-cannot, because the weights and the other streams need about seven banks at once (7 banks gave 97%, 6 banks 79%).
+Over a window of 2,088 cycles the model moves one row a cycle on every port (``row_rate_pct`` 100) with no bank
+conflict. The same holds for result latencies from 1 to 12 cycles, and from 16 cycles on the rate drops (89% at 16
+cycles). At 9 and 10 banks the kernel also runs at full rate. At 6 and 7 banks it cannot, because the weights and the
+other streams need about seven banks at once (97% at 7 banks, 79% at 6). The ``workload`` run of the testbench
+measures ``row_rate_pct`` 100 over 2,048 cycles on RTL commit bc44c57.
 
 Memory test
 -----------
 
 Every macro has a collar: one mux level at its address, data and enable pins, selected by ``bist_active``, and a
-comparator that taps its read data without sitting in the read path. Collar cells are placed within 10 um of their
-macro's pins. The controller broadcasts address, a data background bit and enables, pipelined through one register
-near each macro row, and runs March C- with every bit of a word written alike. March C- has six elements and ten
-operations a word: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), either (r0).
+comparator that taps its read data without sitting in the read path. The controller broadcasts address, a data
+background bit and enables, pipelined through one register near each macro row, and runs March C- with every bit of a
+word written alike. March C- has six elements and ten operations a word: up (w0), up (r0, w1), up (r1, w0), down (r0,
+w1), down (r1, w0), either (r0).
 
 The macros are tested in three groups, spread over the floorplan. Bank ``b`` belongs to group ``b mod 3``, and the two
 payload macros belong to group 0. The payload macros act only on addresses 0 to 31 of the 64-word march.
 
-=====  ==============================  ======  ===============  ============
-Group  Macros at 8 banks               Count   Macro power      Cycles (est.)
-=====  ==============================  ======  ===============  ============
-0      payload lo and hi, banks 0,3,6  8       19.6 mW          about 660
-1      banks 1, 4, 7                   6       18.0 mW          about 660
-2      banks 2, 5                      4       12.0 mW          about 660
-=====  ==============================  ======  ===============  ============
+=====  ==============================  ======  ===============  ======
+Group  Macros at 8 banks               Count   Macro power      Cycles
+=====  ==============================  ======  ===============  ======
+0      payload lo and hi, banks 0,3,6  8       19.6 mW          640
+1      banks 1, 4, 7                   6       18.0 mW          640
+2      banks 2, 5                      4       12.0 mW          640
+=====  ==============================  ======  ===============  ======
 
-A group takes 64 x 10 = 640 access cycles plus a drain of about three cycles after each of the six elements
-(broadcast register, macro read, compare), about 660 cycles. Three groups take about 1,980 cycles against the limit
-of 5,000. The group count is one constant in the RTL. If the IR analysis below shows that a group drops more than 3%
-on its own, the groups are split, and even six groups (about 3,960 cycles) stay within the limit.
+A group takes 64 words x 10 operations = 640 cycles at one access a cycle, and the controller goes on to the next
+element and the next group without a gap. A run adds one cycle at the start, which clears the collars' fail bits, and
+nine at the end, in which the last accesses pass the broadcast register and the collars, and the collars return to
+the functional path. A run therefore takes 1 + 3 x 640 + 9 = 1,930 cycles, as the ``bist`` run of the testbench
+measures on RTL commit bc44c57, against the limit of 5,000. The group count is a parameter of the controller
+(``NUM_GROUPS``) and does not follow ``NUM_BANKS``. Six groups would take 3,850 cycles and still be within the limit.
+
+``bist_active`` passes two registers on its way to the collar muxes, so the controller drops it two cycles before the
+busy flag falls. Every collar is then back on the functional path before the ports reopen, and the first payload write
+after a run is not lost (Design review, BR-3).
 
 A run is started over APB only while the block is idle. While it runs, the functional logic is held in its reset
 state and every input ready is low. Tile contents are undefined after a run.
+
+Synthesis keeps the collar modules (``mxiq_sram_collar`` and ``mxiq_regfile_collar``) apart. Flattened, it merged the
+address and enable muxes of the two macros of a bank, which sit in opposite halves of the die, and no placement could
+keep that logic within 10 um of both (Design review, BR-4). Keeping them apart costs about 9,000 cells (59,170 to
+68,174). In layout each collar is held in a fence along its macro's pin edge, from the 0.54 um halo out to 9 um, over
+the height of the macro. The payload macros face each other across a channel too narrow for cells, so their fences lie
+above and below the pair. A fence also takes the buffers that repair puts on the macro's inputs and the macro's own
+clock buffer. The worst collar cell of flow commit aab4334 sits 9.47 um from its macro's pins, against the limit of
+10 um.
 
 Clocks, resets and modes
 ------------------------
@@ -314,30 +346,43 @@ document (Resets).
 Scan
 ----
 
-Full scan uses 16 chains of about 560 flops each, balanced within 10%. They are stitched by location after the first
-global placement, and every chain starts and ends on the east edge. No chain ends on the first stage of a
-synchronizer. Clock gates are ``ICGx1_ASAP7_75t_R`` behind a wrapper, with their test enable on ``scan_en``. Each
-collar observes its macro's input pins through XOR trees into a few scan flops, and the read-data registers behind the
-crossbar are scan flops, so the logic around every macro stays observable.
+Full scan puts 15,896 flops on 16 chains of 993 or 994 flops (flow commit aab4334), well within the 10% balance. The
+plan expected about 560 flops a chain, but the netlist has 15,902 registers, most of them in the 512-bit port
+registers, skid rows and band registers. The six flops left off the chains are the two stages of each of the three
+reset synchronizers, which have an asynchronous set or clear and no scan twin in the kit.
+
+The chains are stitched by location after global placement, in 16 stripes of equal count from south to north, and
+each starts and ends on the east edge at its own ``scan_in`` and ``scan_out`` bit. No chain ends on a synchronizer.
+Clock gates are ``ICGx1_ASAP7_75t_R`` behind a wrapper, and the layout moves the test enable of every gate that
+synthesis infers (1,433 in flow commit aab4334) onto ``scan_en``.
+
+Each collar folds its macro's input pins through XOR trees into observation flops (``obs_q``, eight for a bank macro
+and four for a payload macro, 136 in all), and the read-data registers behind the crossbar are scan flops, so the
+logic around every macro stays observable. Nothing reads the observation flops until the chains are stitched, so the
+floorplan step marks them to be kept, and the scan swap releases them.
 
 Floorplan
 ---------
 
-The outline is a 1.6:1 rectangle fixed at RTL freeze from 48% utilization, counting standard cells and macros over the
-core. At 8 banks:
+The floorplan script derives the outline from the synthesized netlist, at 48% utilization of cells and macros over
+the core and an aspect of 1.6:1, and it does so on every run until the outline is fixed at RTL freeze. It counts every flop at the area of its scan twin and allows 12% more cell area for
+the clock tree, hold and repair buffers. At 8 banks, on RTL commit bc44c57 and flow commit aab4334:
 
-==========================================  ==============
-Item                                        Area
-==========================================  ==============
-16 bank macros, 33.25 x 46.8 um each        24,900 um2
-2 payload macros, 6.08 x 16.8 um each       200 um2
-Standard cells after scan, tree and repair  about 8,000 um2
-Total                                       about 33,100 um2
-Core at 48%                                 about 69,000 um2
-==========================================  ==============
+=======================================================  ===============
+Item                                                     Area
+=======================================================  ===============
+16 bank macros, 33.25 x 46.8 um each                     24,898 um2
+2 payload macros, 6.08 x 16.8 um each                    204 um2
+Standard cells with scan, plus 12% for layout            12,917 um2
+Total                                                    38,019 um2
+Core at 48%                                              79,206 um2
+=======================================================  ===============
 
-A 1.6:1 rectangle of 69,000 um2 is sqrt(69,000 x 1.6) = 332 um wide and 208 um high. The outline is recomputed from
-the synthesized count at freeze.
+A 1.6:1 rectangle of 79,206 um2 is sqrt(79,206 x 1.6) = 356.0 um wide. The width is rounded up to 356.400 um, a
+multiple of the 0.432 um grid that placement sites and M5 tracks share, and the height, 356.4 / 1.6 = 222.75 um, is
+rounded up to 224.640 um on the 2.16 um grid of rows and M4 tracks. With a 2.16 um margin on each side the die is
+360.720 x 228.960 um. After routing, cells and macros fill 49% of the core (39,240 um2), because layout added more
+than the 12% that was allowed.
 
 The macros sit in two rows of eight. Low halves (bits 255:0) of every bank are in the west half and high halves in the
 east half, so no bit crosses the die from side to side. Within each half the macros face in pairs across a channel,
@@ -355,65 +400,106 @@ the west macro mirrored (``MY``) and the east one ``R0``, because all their pins
    +----------------------------------------------------------------------+
     west: disp_*, br_*, rob_*, clk    south: ld_*, st_*    east: apb_*, pclk, scan_*, test_mode
 
-A macro row is 8 x 33.25 = 266 um of macros. With four channels of 15 um it is 326 um, which leaves 6 um of the
-332 um width, so a channel can widen by 1.5 um at most after the freeze. Each channel holds the two collars of its
-pair and the first read-mux level (one of two banks for each read port), about 60% of its rows, beside 1,042 macro
-pins. Halos are set explicitly, and the channel cells and tracks are checked at global route before the outline is
-frozen. If they do not fit, the first mux level moves to the channel mouths in the bands. Soft blockages keep the
-mouths free for routing. The two macro rows take 2 x 46.8 = 93.6 um of the height and leave about 114 um for the three
-bands.
+A macro row is 8 x 33.25 = 266 um of macros. The pairs stand back to back and flush with the core edges, so the four
+channels of a row share the remaining 90.4 um. That is 22.6 um each, rounded down to 22.464 um on the 0.432 um grid.
+A channel holds the two collar fences of its pair (9 um each from the pin edges) and the first read-mux level, which
+may share the fences, beside 1,042 macro pins. The two macro rows take 2 x 46.8 = 93.6 um of the height, and the
+131.04 um left go to the bands: 34.56 um south, 46.08 um in the middle and 50.40 um north. The payload macros face each
+other in the middle band just west of the centre line. Halos are 0.54 um on a macro's pin edge and 1.08 um elsewhere,
+and soft blockages 4.32 um deep keep the channel mouths clear for routing.
 
 The second read-mux level picks one of four pairs in the north band for the operand ports and in the south band for
 the store port, and registers the row there. Write data fans out from the result registers in the north band and the
 load registers in the south band to every channel of its half. Pins are bit-ordered along the north and south edges in
 the same halves. Signals that cross a macro row use M5 to M7 over the macros. The floorplan script finds the macros by
-instance name.
+master and instance name, and it stops on a netlist with another bank count, since only 8 banks are drawn.
 
-At 10 banks the macros go in rows of 8, 8 and 4 in about 367 x 229 um, and at 6 banks in two rows of 6 with one
-single-sided channel in each half-row. Whichever count is chosen, its arrangement is placed and checked before the
-outline is frozen.
+Global routing of flow commit aab4334 leaves 158 tracks over the derated capacity, all on M6 in the first routing
+cells inside each macro's pin edge, where M6 is the only free horizontal layer. The router clears them and finishes
+with no violation. Before the collar fences the count was 556 (run r03).
 
 Power grid and IR drop
 ----------------------
 
-Signals route on M1 to M7. M8 and M9 carry power. The standard-cell rails are on M1 and M2, with thin straps on M5 to M7
-at a wide pitch and a macro grid on M5 over each macro's M4 supply pins. Static IR drop is analyzed with feed points on
-M9 at the chip's bump sites, so the block's 3% per rail is counted from M9 down and the chip's own drop above M9 is
-budgeted at chip level.
+Signals route on M1 to M7. M8 and M9 carry power only.
 
-The grid is sized for the functional case that sign-off analyzes: all 16 bank macros at 3 mW and the two payload macros
-at 0.8 mW (49.6 mW, about 71 mA at 0.7 V), plus the workload's logic power. 3% of 0.7 V is 21 mV. These macro figures
-are estimates. The BIST groups above are then checked on that grid, each with its own macros at their stated power and
-the BIST logic active. Every group carries less macro power than the functional case (19.6 mW at most), but it is
-concentrated in fewer places, so the check is made per group.
+=================  =======================  =============  ==========
+Layer              Use                      Width (um)     Pitch (um)
+=================  =======================  =============  ==========
+M1, M2             cell rails                0.018          0.54
+M5                 straps                    0.12           5.4
+M6                 straps                    0.288          10.8
+M7                 straps                    0.544          10.8
+M8, M9             power mesh                2.0            6.0
+M5 over macros     macro grid on M4 pins     0.12           5.4 (banks), 1.08 (payload)
+=================  =======================  =============  ==========
+
+The drop is set by two spans of thin metal: the rails out to the nearest M5 strap, and the mesh out from each bump.
+M5 straps 5.4 um apart keep every rail within 2.7 um of a strap, and M8 and M9 are filled with straps as wide as the
+deck allows. The block is fed at the chip's bump sites on M9, a checkerboard at a 36 um pitch with 27 sites a rail, so
+the block's 3% is counted from M9 down and the drop above M9 is budgeted at chip level.
+
+3% of 0.7 V is 21 mV a rail. The grid is sized for the functional case that sign-off analyzes: all 16 bank macros at
+3 mW and the two payload macros at 0.8 mW (49.6 mW), plus the logic, about 167 mW in all at TT. The BIST groups are
+then checked on that grid, each with only its own macros on. The cells keep their functional power in every case,
+which is more than a BIST run draws, because the functional logic is held in reset then. The flow's own analysis
+(``make ir-groups``, flow commit aab4334) gives:
+
+=========  ======  ===========  ==================  ==================
+Case       Macros  Macro power  VDD drop            VSS drop
+=========  ======  ===========  ==================  ==================
+func       18      49.6 mW      16.8 mV (2.40%)     15.9 mV (2.27%)
+group 0    8       19.6 mW      16.4 mV (2.34%)     15.5 mV (2.22%)
+group 1    6       18.0 mW      16.2 mV (2.32%)     15.1 mV (2.15%)
+group 2    4       12.0 mW      16.0 mV (2.28%)     14.8 mV (2.12%)
+=========  ======  ===========  ==================  ==================
+
+The worst case leaves 4.2 mV of the 21 mV. The macro figures are the specification's estimates and the logic's share
+does not come from the workload's activity, so every figure here is an estimate. On the earlier grid of run r03, with
+the same bump sites, sign-off's IR check found 13.9% on VDD and 16.5% on VSS.
 
 Clock tree
 ----------
 
-The clock enters at the middle of the west edge and is taken to the centre of a trunk along the middle band, so both
-ends of the trunk see the same delay. Branches run up and down each channel column. The macros' clock pins join the
-register tree next to their collars rather than a separate macro tree. A trunk fed from its west end would reach the
-east columns about 200 ps late. Port registers must sit within 56 ps (5% of the period) of the mean clock arrival.
+The clock enters at the middle of the west edge. The tree builder makes a tree of BUFx12-class buffers (``BUFx16f`` at
+the root, then ``BUFx12f``, ``BUFx8`` and ``BUFx4``) under a skew bound of 40 ps, which keeps the port registers well
+inside the 56 ps (5% of the period) allowed around the mean clock arrival. In flow commit aab4334 the latency is 383 to
+403 ps and the skew 20.4 ps, by the tree builder's own report.
+
+The macros' clock pins are taken off the clock before the tree is built, so that the builder does not make them a
+tree of their own. Afterwards each of the 20 macro clock pins (one on each bank macro, two on each payload macro) is
+driven by its own copy of the buffer that drives the nearest register leaf, fed from the same net and placed in the
+collar fence. A macro clock pin loads as much as fifty registers. Hung on the leaf itself in run r03, it made the leaf
+and its registers late, and hold repair padded every path into them (14,783 hold buffers, 7,294 with the copies).
+
+The core reset synchronizer sits in a small fence beside ``rst_n`` at the end of a branch, where the leaf comes about
+80 ps after the mean arrival. Its flops launch the reset gating of every output valid and ready, so they are clocked
+one level up the tree.
 
 Timing budgets
 --------------
 
 Every port is registered inside the block, and no path runs combinationally from an input to an output. The external
-delays are the specification's. The time left inside the block is the period less the setup uncertainty
-(1,111 - 33 = 1,078 ps) less the external delay, and the port register's clock may differ from the mean by up to 56 ps.
+delays of the functional ports are the specification's, and those of the test ports are the project's. The time left
+inside the block is the period less the setup uncertainty (1,111 - 33 = 1,078 ps) less the external delay, and the port
+register's clock may differ from the mean by up to 56 ps.
 
-==================  ================  ===============  =================================
-Interface           External delay    Left inside      Inside, after a 56 ps clock skew
-==================  ================  ===============  =================================
-Dispatch, commit    445 ps            633 ps           577 ps
-Branch resolution   610 ps            468 ps           412 ps
-Matrix unit         390 ps            688 ps           632 ps
-Load and store      555 ps            523 ps           467 ps
-APB (10 ns)         4,000 ps          5,967 ps         5,911 ps
-==================  ================  ===============  =================================
+============================  ================  ===============  =================================
+Interface                     External delay    Left inside      Inside, after a 56 ps clock skew
+============================  ================  ===============  =================================
+Dispatch, commit              445 ps            633 ps           577 ps
+Branch resolution             610 ps            468 ps           412 ps
+Matrix unit                   390 ps            688 ps           632 ps
+Load and store                555 ps            523 ps           467 ps
+APB (10 ns)                   4,000 ps          5,967 ps         5,911 ps
+Scan data, func and bist      555 ps            523 ps           467 ps
+Scan, resets, shift (10 ns)   5,000 ps          4,967 ps         4,911 ps
+============================  ================  ===============  =================================
 
-The branch port is the tightest, so ``br_*`` pins sit at the west edge next to rename, and the tag is registered before
-it fans out. The internal paths estimated at SS with OCV are:
+Scan data gets half the period in every mode, because the chains start and end on the east edge. In the shift mode
+the functional ports keep their functional budgets against the 10 ns clock. The branch port is the tightest, so the
+``br_*`` pins sit at the west edge next to rename, and the tag is registered before it fans out. The internal paths
+estimated at SS with OCV are:
 
 =================================================================  ============
 Path                                                               Estimate
@@ -425,19 +511,42 @@ Registered tag to every mask register and 16 checkpoints           about 450 ps
 Dispatch register through rename to queue and payload write        about 700 ps
 =================================================================  ============
 
-Every path leaves at least 350 ps of the 1,078 ps, so the RTL needs no timing exception.
+Every functional path leaves at least 350 ps of the 1,078 ps, so the functional logic needs no timing exception. The
+one exception inside a clock is on the collar observation flops. They sit at the end of the sequencer's address path,
+behind the collar mux, and miss setup at 1.111 ns by about 360 ps. Their only readers are the scan inputs of the next
+flops on their chains and ``scan_out``, which matter only while ``scan_en`` is high, so setup into them is false in
+``func`` and ``bist`` (``constraints/observation.sdc``). Their capture is timed in the shift mode at 10 ns,
+and hold stays timed. A structural check of the layout (``make check-observation``) proves that every observation
+flop drives nothing else.
 
 Hold into the macros is thin. The macro's hold time is 50 ps on every input, and with 8 ps of hold uncertainty a path
-into it needs 58 ps. The shortest path (a register in the channel through the collar mux) is estimated at about 66 ps
+into it needs 58 ps. The shortest path (a register in the channel through the collar mux) was estimated at about 66 ps
 at FF, a margin of 8 ps, and any clock skew between that register and the macro's clock pin adds to it or takes from
-it. We therefore leave room for hold buffers at the macro pins. The macro timing views are typical only, so every
-figure that rests on them is an estimate.
+it. Repair therefore adds hold buffers until every path keeps 10 ps of slack, and the channels leave room for them.
+The macro timing views are typical only, so every figure that rests on them is an estimate.
 
-The SLVT share stays at or below 28% of the cells, and LVT is unrestricted.
+The flow's own timer gives these results on the routed and extracted block of flow commit aab4334, with no negative
+slack anywhere:
+
+=========  ===============  =============  =============
+Mode       Setup, SS (ps)   Hold, SS (ps)  Hold, FF (ps)
+=========  ===============  =============  =============
+``func``   +54.5            +24.8          +10.2
+``bist``   +54.5            +24.8          +10.2
+``shift``  +324.2           +25.9          +7.1
+=========  ===============  =============  =============
+
+The SLVT share stays at or below 28% of the cells, and LVT is unrestricted. Synthesis and layout use LVT and RVT
+cells only.
 
 Testbench figures
 -----------------
 
 The testbench prints ``FIGURE row_rate_pct`` (the sustained kernel above), ``FIGURE dispatch_to_operand_cycles`` (a
 compute dispatched with the queue empty and every port ready, 7 expected) and ``FIGURE bist_cycles`` (the ``CYCLES``
-register after a run).
+register after a run, 1,930 expected at 8 banks).
+
+RTL freeze
+----------
+
+The commit at which the RTL is frozen, and the outline fixed with it, will be recorded here.
