@@ -1,6 +1,7 @@
 # Build of mxiq: synthesis, floorplan and placement, with the next stages still to come
 
 include tools/tools.mk
+include handoff.mk
 include checks.mk
 include ci.mk
 
