@@ -66,9 +66,13 @@ Bump sites                        ``build/flow/bumps.toml``                    `
 Layout picture                    ``build/flow/final.png``                     ``make picture-final``
 ================================  ===========================================  =========================
 
-No target builds a LEF abstract or a Liberty timing model of the block yet. The mode constraints read the mean clock
-arrival through a helper of the machine's sign-off installation (``ports.sdc``), so they need that installation or a
-replacement for the helper.
+``make handoff`` copies the views above into ``build/handoff`` and adds a LEF abstract (``mxiq.lef``), a Liberty
+timing model for the slow and the fast corner (``mxiq_slow.lib``, ``mxiq_fast.lib``, each written in a session with
+that one corner loaded, from ``constraints/handoff.sdc``, which sets no driving cell), the netlist without fill and
+tap cells, and the macro power estimates, and reads each view back. ``make clock-skew`` reports the insertion delay of
+every register and macro clock pin at both corners. The mode constraints read the mean clock arrival through a helper
+of the machine's sign-off installation (``ports.sdc``), so they need that installation or a replacement for the
+helper.
 
 Power
 -----

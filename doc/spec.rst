@@ -549,4 +549,20 @@ register after a run, 1,930 expected at 8 banks).
 RTL freeze
 ----------
 
-The commit at which the RTL is frozen, and the outline fixed with it, will be recorded here.
+The RTL is frozen at commit bc44c57. From then on an RTL change needs a reason from a report, a review or a failing
+test. At the freeze every run of the testbench passes, coverage is 99.4% of lines and 98.5% of branches, 30 of 30
+mutants and 20 of 20 control mutants are caught, and the routed layout meets setup and hold in the flow's own
+timing.
+
+The outline of the freeze is the one the floorplan script derives from that RTL at 48% utilization and 1.6:1:
+
+==================  ===========================
+Item                Size
+==================  ===========================
+Core                356.400 x 224.640 um
+Die                 360.720 x 228.960 um
+Macro channels      22.464 um
+==================  ===========================
+
+Because the script derives the outline from the synthesized netlist, the same frozen RTL gives the same outline on
+every run. Writing the figures into the floorplan settings, so that a later netlist cannot move them, is still open.

@@ -49,3 +49,23 @@ the fix of each run.
      - 0 router, 0 deck
      - 86,761 placed (59,152 synthesized)
      - 78,523
+   * - `r04 <r04_collar_fences.rst>`_
+     - bc44c57, 5706217
+     - GDS
+     - +48.3
+     - 0
+     - +24.8 / +10.2
+     - 158
+     - 0 router
+     - 92,833 placed (68,156 synthesized)
+     - 80,061
+   * - `r05 <r05_signoff.rst>`_
+     - bc44c57, 7485c28
+     - GDS and whole sign-off
+     - +154.6 (sign-off)
+     - 0
+     - +22.0 / +7.2 (sign-off)
+     - 158
+     - 0 router, 0 deck
+     - 92,833 placed
+     - 80,061
