@@ -29,6 +29,8 @@ Two checks fail, and both stand in signoff/pending:
   buffer that placement had put on the port. A scripted ECO that buffers the port again on the routed database is
   the next step.
 
+The checks ``clocks``, ``sdc``, ``constrained`` and ``exceptions``, which run a long audit of every path, had not
+finished when this record was written, so the run's verdict and its ``--record`` figures are not in this commit.
 Everything else that finished passed: bench, gatesim, coverage and mutants, equiv and rtl, structure, crossings,
 placement, grid, macros, routing, drc (on 166 of 828 windows, with the stock rules left out), lvs, parasitics,
 corners, slack and power. The excerpt is in ``r05_signoff.txt``. Every check of our own passes on the same layout,
