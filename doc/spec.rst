@@ -431,7 +431,9 @@ M5                 straps                    0.12           5.4
 M6                 straps                    0.288          10.8
 M7                 straps                    0.544          10.8
 M8, M9             power mesh                2.0            6.0
-M5 over macros     macro grid on M4 pins     0.12           5.4 (banks), 1.08 (payload)
+M5 over banks      macro grid on M4 pins     0.12           5.4
+M5 over payload    macro grid on M4 pins     0.216          1.08
+M6 over payload    macro grid, to M7         0.288          2.16
 =================  =======================  =============  ==========
 
 The drop is set by two spans of thin metal: the rails out to the nearest M5 strap, and the mesh out from each bump.
@@ -439,8 +441,15 @@ M5 straps 5.4 um apart keep every rail within 2.7 um of a strap, and M8 and M9 a
 deck allows. The block is fed at the chip's bump sites on M9, a checkerboard at a 36 um pitch with 27 sites a rail, so
 the block's 3% is counted from M9 down and the drop above M9 is budgeted at chip level.
 
-3% of 0.7 V is 21 mV a rail. The grid is sized for the functional case that sign-off analyzes: all 16 bank macros at
-3 mW and the two payload macros at 0.8 mW (49.6 mW), plus the logic, about 167 mW in all at TT. The BIST groups are
+A payload macro is a sixth of a bank macro's area, but sign-off's power run gives it nearly a bank macro's power. With
+M5 alone over it, its current ran up to 5 um along thin M5 to the core's M6 straps, and sign-off run r05 read 21.5 mV
+of VSS drop there against about 12 mV around it. Wider M5 straps over the payload macros take more cuts from their M4
+stripes, and M6 straps of their own every 2.16 um shorten the M5 run to about 1 um and reach the core's M7 straps.
+
+3% of 0.7 V is 21 mV a rail. The grid is sized for the functional case: all 16 bank macros at 3 mW and the two
+payload macros at 0.8 mW (49.6 mW), the specification's estimates, plus the logic, about 167 mW in all at TT.
+Sign-off's own analysis takes each macro's power from its Liberty view and the workload's activity instead, about
+6.0 mW a bank macro and 5.8 mW a payload macro in run r05, so its drop is the more pessimistic figure. The BIST groups are
 then checked on that grid, each with only its own macros on. The cells keep their functional power in every case,
 which is more than a BIST run draws, because the functional logic is held in reset then. The flow's own analysis
 (``make ir-groups``, flow commit aab4334) gives:
@@ -564,5 +573,8 @@ Die                 360.720 x 228.960 um
 Macro channels      22.464 um
 ==================  ===========================
 
-Because the script derives the outline from the synthesized netlist, the same frozen RTL gives the same outline on
-every run. Writing the figures into the floorplan settings, so that a later netlist cannot move them, is still open.
+The core's width and height are written into the floorplan settings (``FROZEN_CORE`` in flow/config.mk), so that a
+later netlist cannot move the outline. The floorplan script still derives the outline from the netlist and prints it
+beside the frozen one, and it stops with an error when the derived core is more than 2% larger in area, that is, when
+the cells no longer fit at the target utilization. A run with a frozen core of 300.024 x 187.920 um stopped there, as
+it must; the frozen netlist derives 356.400 x 224.640 um, the frozen figures.

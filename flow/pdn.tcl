@@ -36,10 +36,17 @@ add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -off
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
+# Each payload macro draws about as much as a memory bank (5.8 mW in sign-off's power run) through an outline of a
+# sixth of the area. With M5 alone over it, its current ran up to 5 um along thin M5 to the core's M6 straps, 10.8 um
+# apart, and sign-off run r05 read 21.5 mV of VSS drop there against 12 mV around it. Wider M5 straps take more cuts
+# from the macro's M4 stripes, and M6 straps of the macro grid every 2.16 um shorten the M5 run to about 1 um; they
+# reach the core's M7 straps, which cross every payload macro.
 define_pdn_grid -name payload -voltage_domains CORE -macro -cells {fakeregfile_32x46} -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid payload -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid payload -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid payload -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid payload -layers {M4 M5}
 add_pdn_connect -grid payload -layers {M5 M6}
+add_pdn_connect -grid payload -layers {M6 M7} -cut_pitch 0.078
 
 # The platform gives M8 and M9 no resistance, which stops the drop analysis; these are the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3
