@@ -31,6 +31,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # Floorplan
 export OUTLINE_UTILIZATION = 48
 export OUTLINE_ASPECT = 1.6
+# The core outline fixed at RTL freeze, width and height in um: what the two settings above gave for the frozen
+# netlist. The floorplan uses it and still prints the derived outline beside it.
+export FROZEN_CORE = 356.400 224.640
 export LAYOUT_CELL_GROWTH = 0.12
 export NORTH_BAND_SHARE = 0.38
 export SOUTH_BAND_SHARE = 0.28

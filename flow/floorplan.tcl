@@ -53,6 +53,18 @@ set margin 2.16
 set core_area [expr {($macro_area + $cell_area) / ($::env(OUTLINE_UTILIZATION) / 100.0)}]
 set core_width [snap_up [expr {sqrt($core_area * $::env(OUTLINE_ASPECT))}] $x_grid]
 set core_height [snap_up [expr {$core_width / $::env(OUTLINE_ASPECT)}] $y_grid]
+# Once the outline is frozen it no longer follows the netlist. A derived outline more than 2% larger in area
+# means that the cells no longer fit at the target utilization, which stops the run.
+if {[info exists ::env(FROZEN_CORE)] && [llength $::env(FROZEN_CORE)] == 2} {
+  lassign $::env(FROZEN_CORE) frozen_width frozen_height
+  puts [format "Outline: derived core %.3f x %.3f um, frozen core %.3f x %.3f um" \
+    $core_width $core_height $frozen_width $frozen_height]
+  if {$core_width * $core_height > 1.02 * $frozen_width * $frozen_height} {
+    utl::error FLW 905 "The netlist needs a core of [format %.3f $core_width] x [format %.3f $core_height] um, over the frozen outline"
+  }
+  set core_width $frozen_width
+  set core_height $frozen_height
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
