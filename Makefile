@@ -237,13 +237,15 @@ ir-groups-fault: gds bumps
 
 # Whole sign-off of the routed block, then the project's own checks of what sign-off does not measure
 SIGNOFF_OUT ?= build/signoff/mxiq
+# A whole run records its main figures in runs/signoff.csv, which later runs are held to
+SIGNOFF_FLAGS ?= --record
 OWN_CHECKS := check-xprop check-xprop-fault check-scan check-scan-fault check-collar check-collar-fault \
   check-observation check-observation-fault check-floorplan check-floorplan-fault check-vt check-vt-fault \
-  ir-groups ir-groups-fault
+  ir-groups ir-groups-fault clock-skew clock-skew-fault
 signoff: gds picture-final bumps
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	status=0; \
-	  signoff run signoff/mxiq.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD_DIR)/signoff.log || status=1; \
+	  signoff run signoff/mxiq.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD_DIR)/signoff.log || status=1; \
 	  passed=0; failed=0; \
 	  for check in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check BUILD=$(BUILD) CHECKS_LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def \
