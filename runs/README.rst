@@ -69,3 +69,13 @@ the fix of each run.
      - 0 router, 0 deck
      - 92,833 placed
      - 80,061
+   * - `r06 <r06_payload_grid.rst>`_
+     - bc44c57, 58dd466
+     - GDS, sign-off of ir, electrical, slack and the layout checks only
+     - +56.7 (sign-off)
+     - 0
+     - +30.2 / +8.6 (sign-off)
+     - 166
+     - 0 router, 0 deck
+     - 92,857 placed
+     - 80,061
