@@ -12,7 +12,7 @@ CHECKS_CELL_LEFS = $(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 CHECKS_LEF_ENV = TECH_LEF=$(CHECKS_TECH_LEF) CELL_LEFS="$(CHECKS_CELL_LEFS)"
 
 # Layout under check, copied first because the flow may write it again meanwhile
-CHECKS_LAYOUT_DEF ?= build/flow/results/asap7/mxiq/base/6_final.def
+CHECKS_LAYOUT_DEF ?= $(BUILD)/results/asap7/mxiq/base/6_final.def
 CHECKS_DEF := $(CHECKS_DIR)/layout/layout.def
 
 .PHONY: check-xprop check-xprop-fault check-scan check-scan-fault check-collar check-collar-fault check-observation \

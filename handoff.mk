@@ -1,6 +1,7 @@
 # Hand-off views of the routed block, and its clock arrival and skew
 
-HANDOFF_FROM ?= build/flow
+# The build whose routed layout is read: the flow build of the same make call
+HANDOFF_FROM ?= $(BUILD)
 HANDOFF_DIR := build/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_RESULTS = $(abspath $(HANDOFF_FROM))/results/asap7/mxiq/base
@@ -74,7 +75,7 @@ handoff-check-fault:
 
 # Clock arrival and skew at both corners in the functional mode. Fails when a port register lies outside
 # PORT_WINDOW (ps) of the mean arrival at clk's registers.
-SKEW_FROM ?= build/flow
+SKEW_FROM ?= $(BUILD)
 SKEW_DIR ?= build/skew
 PORT_WINDOW ?= 56
 SKEW_RESULTS = $(abspath $(SKEW_FROM))/results/asap7/mxiq/base
