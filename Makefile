@@ -70,7 +70,7 @@ define stage
 endef
 
 .PHONY: synth synth-units bank-counts floorplan place timing picture check-place check-floorplan check-floorplan-fault ci-flow \
-  cts groute channels route gds picture-final check-vt check-vt-fault bumps ir-groups ir-groups-fault signoff clean
+  cts groute channels route gds picture-final picture-doc check-vt check-vt-fault bumps ir-groups ir-groups-fault signoff clean
 
 synth:
 	$(call stage,synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(SYNTH_NETLIST),\
@@ -181,6 +181,11 @@ picture-final: gds
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def \
 	  PICTURE=$(BUILD_DIR)/final.png openroad -exit flow/picture_final.tcl > $(FLOW_LOGS)/picture_final.log 2>&1
 	@echo "picture: $(BUILD_DIR)/final.png"
+
+# The small picture of the README, 640 pixels wide, scaled from the build's picture into doc/images
+picture-doc: picture-final
+	convert $(BUILD_DIR)/final.png -resize 640x $(abspath doc/images/mxiq_layout.png)
+	@echo "picture: doc/images/mxiq_layout.png"
 
 # Congestion of the macro channels after global route
 channels: groute
