@@ -6,6 +6,10 @@ One row for each layout run that decided something. Timing is the flow's own rep
 tracks over the derated capacity. Area is the core. The records beside this page give the paths, the diagnosis and
 the fix of each run.
 
+``signoff.csv`` is written by the sign-off command itself (``signoff run ... --record``, which ``make signoff``
+passes); it holds the main figures of run r07, and the sign-off check ``record`` holds later runs to within 2% of
+them. The ``*_signoff.txt`` files are excerpts of the sign-off logs of the runs they name.
+
 .. list-table::
    :header-rows: 1
 
@@ -72,6 +76,16 @@ the fix of each run.
    * - `r06 <r06_payload_grid.rst>`_
      - bc44c57, 58dd466
      - GDS, sign-off of ir, electrical, slack and the layout checks only
+     - +56.7 (sign-off)
+     - 0
+     - +30.2 / +8.6 (sign-off)
+     - 166
+     - 0 router, 0 deck
+     - 92,857 placed
+     - 80,061
+   * - `r07 <r07_release_signoff.rst>`_
+     - bc44c57, 03394fc
+     - ``make signoff`` from an empty build: GDS, whole sign-off (PASS), own checks
      - +56.7 (sign-off)
      - 0
      - +30.2 / +8.6 (sign-off)
