@@ -9,7 +9,8 @@ in the block specification, the interface or the flow.
 The Covered by column names testbench runs (``+test=NAME``, described in the testbench's page under Runs), reference
 model runs, make targets and sign-off checks. The Status column reads held when the fix is in and its cover passes,
 open when the cover has not passed yet, or names the commit or run that closed the finding. The testbench passes all
-12 runs on RTL commit bc44c57, and layout figures are from flow commit aab4334 unless a run is named.
+12 runs on RTL commit bc44c57, and layout figures are from flow commit aab4334 unless a run is named. Run r07 is the
+whole sign-off of flow commit 03394fc from ``make signoff``, which ends in SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -79,8 +80,8 @@ open when the cover has not passed yet, or names the commit or run that closed t
      - serious
      - The grid was to be sized for one BIST group of four macros (13.6 mW), but the functional workload has ten macros active and sign-off puts 3 mW on all 16. A grid that just holds one group fails the sign-off IR check.
      - The grid is sized for the functional case that sign-off analyzes, and the BIST groups are checked on that grid (three groups, at most eight macros).
-     - Sign-off ``ir``, ``make ir-groups`` (2.40% at worst on aab4334)
-     - open (r03 failed ``ir`` on the earlier grid)
+     - Sign-off ``ir`` (VDD 1.49%, VSS 2.03% in run r07), ``make ir-groups`` (2.58% at worst in run r07)
+     - r07 (r03 and r05 failed ``ir``; the payload macro grid was changed in r06)
    * - DR-11
      - minor
      - A macro row is 326 um of the 332 um outline. A channel's collars and first mux level fill about 60% of its rows beside 1,040 pins, and after the freeze a channel can widen by 1.5 um at most.
@@ -97,14 +98,14 @@ open when the cover has not passed yet, or names the commit or run that closed t
      - minor
      - A clock trunk fed from its west end reaches the east channel columns about 200 ps after the west ones, against a 56 ps window for port registers.
      - The tree builder balances the whole tree under a 40 ps skew bound instead of a trunk drawn by hand (20.4 ps of skew).
-     - Sign-off ``clocks`` (port registers near the mean arrival)
-     - open (``clocks`` did not run in r03)
+     - Sign-off ``clocks`` (port registers near the mean arrival), ``make clock-skew``
+     - r07 (``clocks`` passes: port registers within 29.3 ps of the mean at SS against 55.6 ps; the skew script reads -30.3 to +20.1 ps)
    * - DR-14
      - minor
      - The sequencer-to-macro-address path is about 530 ps, not 320 ps. It still passes.
      - Budget corrected.
      - ``make timing``, sign-off ``slack``
-     - open (+54.5 ps in the flow's timing, sign-off timing did not run in r03)
+     - r07 (sign-off setup +56.7 ps at SS, worst path from ``ld_valid``)
    * - SR-1
      - serious
      - A load is squashed while two of its rows wait in the input skid register. Without an owner, those rows are written into the next load's tile as its rows 0 and 1.
@@ -140,7 +141,7 @@ open when the cover has not passed yet, or names the commit or run that closed t
      - Scan capture paths between the clk flops and the APB clock tree's flops are asynchronous in func and bist and, with scan_en fixed at 1 in shift, timed in no mode.
      - The shift mode fixes only test_mode and leaves scan_en free, so shift and capture paths are both timed at 10 ns.
      - Sign-off timing in the shift mode, ``make check-place`` (unconstrained endpoints)
-     - open (r03's shift constraints stopped the sign-off timer, since fixed)
+     - r07 (shift setup +3,952 ps and hold +8.6 ps at FF; ``constrained`` passes)
    * - BR-1
      - serious
      - Rows are granted in cycles 4 to 7 and mu_op_ready falls in cycle 7. The band register is loaded on every read and cannot hold its row, so the rows of cycles 5, 6 and 7 arrive behind the row waiting in the output register, and a two-row skid buffer loses the third.

@@ -2,8 +2,8 @@ Wolin-MXIQ integration notes
 ============================
 
 ``mxiq`` is one flat ASAP7 block, placed beside the matrix unit of each of the chip's eight big cores. Its die is
-360.720 x 228.960 um with a core of 356.400 x 224.640 um (flow commit aab4334), and it contains 18 macros and 92,833
-standard cells. Signals use M1 to M7, and M8 and M9 carry power only. What the ports do is specified in the interface
+360.720 x 228.960 um with a core of 356.400 x 224.640 um, and the signed-off layout (run r07, flow commit 03394fc)
+contains 18 macros and 92,857 standard cells. Signals use M1 to M7, and M8 and M9 carry power only. What the ports do is specified in the interface
 document (Wolin-MXIQ interface), and the block's sizes and derivations in the block specification.
 
 Ports by edge
@@ -35,8 +35,8 @@ Clocks and resets
 -----------------
 
 ``clk`` runs at 1.111 ns (900 MHz) in functional and BIST operation and at 10 ns for scan shift. ``pclk`` runs at 10 ns
-and is asynchronous to ``clk``. The block's clock tree has a latency of 383 to 403 ps from the ``clk`` pin in flow
-commit aab4334. In scan test (``test_mode`` 1) the APB flops move onto ``clk`` through the test clock mux, and ``pclk``
+and is asynchronous to ``clk``. On the layout of run r07 the clock reaches the registers 302 to 355 ps after the ``clk``
+pin at SS (mean 333 ps) and the macros 330 to 355 ps, by the block's skew script (``make clock-skew``). In scan test (``test_mode`` 1) the APB flops move onto ``clk`` through the test clock mux, and ``pclk``
 is not used.
 
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are active low, asserted asynchronously and
@@ -90,10 +90,12 @@ Item                                      Figure                      Source
 Active ``fakeram7_64x256``                3 mW                        the specification
 Active ``fakeregfile_32x46``              0.8 mW                      the specification
 All 18 macros active                      49.6 mW                     the specification
-Block, functional case at TT              about 167 mW                flow's drop analysis, flow commit aab4334
-Block, with the workload's activity       149.8 mW                    sign-off of run r03, an earlier layout
-Static drop, functional case              16.8 mV VDD, 15.9 mV VSS    ``make ir-groups``, flow commit aab4334
-Static drop, worst BIST group             16.4 mV VDD, 15.5 mV VSS    ``make ir-groups``, flow commit aab4334
+Block, functional case at TT              about 171 mW                flow's drop analysis, run r07
+Block, with the workload's activity       154.9 mW                    sign-off of run r07
+Static drop, functional case              18.0 mV VDD, 17.8 mV VSS    ``make ir-groups``, run r07
+Static drop, worst BIST group             17.7 mV VDD, 17.4 mV VSS    ``make ir-groups``, run r07
+Static drop, sign-off                     10.4 mV VDD, 14.2 mV VSS    sign-off of run r07, macros at their
+                                                                      Liberty power
 ========================================  ==========================  ==========================================
 
 The limit is 3% of 0.7 V, which is 21 mV a rail.
@@ -101,8 +103,8 @@ The limit is 3% of 0.7 V, which is 21 mV a rail.
 Scan
 ----
 
-The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, which start and end on the east edge. In flow
-commit aab4334 they hold 15,896 scan flops. The even chains hold 993 flops and invert the data between input and
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, which start and end on the east edge. In run r07
+they hold 15,896 scan flops. The even chains hold 993 flops and invert the data between input and
 output, and the odd chains hold 994 and do not. The chain order file gives the length, the inversion and the order of
 the flops of every chain for the layout at hand.
 
@@ -135,6 +137,12 @@ this sequence on the RTL, the latter with faults injected into the macro models.
 Open items
 ----------
 
-The first whole sign-off run (r03) failed the checks of structure, crossings, timing, IR drop and the record, and the
-timing, drop and collar figures above are the flow's own. What the next whole sign-off run leaves open will be
-listed here.
+The whole sign-off run r07 (``make signoff`` from an empty build folder, RTL commit bc44c57, flow commit 03394fc)
+ends in SIGNOFF PASS with nothing on the pending list, and every check of the block's own passes on the same layout.
+What stays open for integration:
+
+* Every power, drop and macro-path timing figure rests on the macros' typical-only views and estimated power.
+* The bump sites (a 36 um checkerboard, 27 a rail) are the block's assumption; the chip's bump map must feed the M9
+  straps at these points or closer.
+* Hold inside the block is 8.6 ps at FF. Flat timing at a top can read hold inside a block a few ps worse than the
+  block alone, so top-level hold should be checked flat.

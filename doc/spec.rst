@@ -21,7 +21,7 @@ Bank                                two ``fakeram7_64x256`` (bits 255:0 and 511:
 Queue payload                       two ``fakeregfile_32x46``, 92 bits per entry
 Issue queue and rename log          32 entries each
 Branch tags and checkpoints         16
-Standard cells                      68,174 synthesized, 92,833 routed (flow commit aab4334)
+Standard cells                      68,174 synthesized, 92,857 routed (run r07, flow commit 03394fc)
 Core                                356.400 x 224.640 um
 Die                                 360.720 x 228.960 um
 ==================================  ============================================================
@@ -31,8 +31,8 @@ The bank count moves the size most. We synthesized RTL commit bc44c57 flat at 6,
 reference model runs the sustained kernel at 79% of the row rate with 6 banks and at 97% with 7 (see
 `Sustained kernel`_), so ``NUM_BANKS`` stays at 8. Synthesis keeps the two collar modules apart for placement (see
 `Memory test`_), which brings the 8-bank netlist to 68,174 cells, 15,902 of them registers. Layout then adds the
-clock tree, 7,294 hold buffers and the repair buffers, and the routed block of flow commit aab4334 holds 92,833
-standard cells, not counting fill and tap cells.
+clock tree, 7,085 hold buffers and the repair buffers, and the signed-off block of run r07 (flow commit 03394fc) holds
+92,857 standard cells, not counting fill and tap cells (92,833 in flow commit aab4334).
 
 Units
 -----
@@ -306,8 +306,8 @@ keep that logic within 10 um of both (Design review, BR-4). Keeping them apart c
 68,174). In layout each collar is held in a fence along its macro's pin edge, from the 0.54 um halo out to 9 um, over
 the height of the macro. The payload macros face each other across a channel too narrow for cells, so their fences lie
 above and below the pair. A fence also takes the buffers that repair puts on the macro's inputs and the macro's own
-clock buffer. The worst collar cell of flow commit aab4334 sits 9.47 um from its macro's pins, against the limit of
-10 um.
+clock buffer. The worst collar cell of run r07 (flow commit 03394fc) sits 9.26 um from its macro's pins, against the
+limit of 10 um (9.47 um in flow commit aab4334).
 
 Clocks, resets and modes
 ------------------------
@@ -416,7 +416,9 @@ master and instance name, and it stops on a netlist with another bank count, sin
 
 Global routing of flow commit aab4334 leaves 158 tracks over the derated capacity, all on M6 in the first routing
 cells inside each macro's pin edge, where M6 is the only free horizontal layer. The router clears them and finishes
-with no violation. Before the collar fences the count was 556 (run r03).
+with no violation. Before the collar fences the count was 556 (run r03). In run r07 (flow commit 03394fc), with the
+payload macros' own M6 straps, the count is 166, 112 of them on M6 and 39 on M7, and the router again finishes with
+no violation.
 
 Power grid and IR drop
 ----------------------
@@ -452,18 +454,23 @@ Sign-off's own analysis takes each macro's power from its Liberty view and the w
 6.0 mW a bank macro and 5.8 mW a payload macro in run r05, so its drop is the more pessimistic figure. The BIST groups are
 then checked on that grid, each with only its own macros on. The cells keep their functional power in every case,
 which is more than a BIST run draws, because the functional logic is held in reset then. The flow's own analysis
-(``make ir-groups``, flow commit aab4334) gives:
+(``make ir-groups``) gives, on the signed-off layout of run r07 (flow commit 03394fc):
 
 =========  ======  ===========  ==================  ==================
 Case       Macros  Macro power  VDD drop            VSS drop
 =========  ======  ===========  ==================  ==================
-func       18      49.6 mW      16.8 mV (2.40%)     15.9 mV (2.27%)
-group 0    8       19.6 mW      16.4 mV (2.34%)     15.5 mV (2.22%)
-group 1    6       18.0 mW      16.2 mV (2.32%)     15.1 mV (2.15%)
-group 2    4       12.0 mW      16.0 mV (2.28%)     14.8 mV (2.12%)
+func       18      49.6 mW      18.0 mV (2.58%)     17.8 mV (2.54%)
+group 0    8       19.6 mW      17.7 mV (2.53%)     17.4 mV (2.48%)
+group 1    6       18.0 mW      17.2 mV (2.46%)     16.9 mV (2.41%)
+group 2    4       12.0 mW      17.1 mV (2.44%)     16.8 mV (2.39%)
 =========  ======  ===========  ==================  ==================
 
-The worst case leaves 4.2 mV of the 21 mV. The macro figures are the specification's estimates and the logic's share
+The worst case leaves 3.0 mV of the 21 mV. Its worst point is a collar cell of the low payload macro, 2 um north
+of the macro's top edge, where the core's straps end at the payload grid's halo; the cause has not been traced
+further. On flow commit aab4334, before the payload grid had straps of its own, the same analysis read 16.8 mV
+(2.40%), worst at a bank collar. Sign-off's own analysis on run r07, with the
+macros at their Liberty power, reads 10.4 mV (1.49%) on VDD and 14.2 mV (2.03%) on VSS, both worst at the low
+payload macro (21.5 mV on VSS in run r05, before the payload grid was changed). The macro figures are the specification's estimates and the logic's share
 does not come from the workload's activity, so every figure here is an estimate. On the earlier grid of run r03, with
 the same bump sites, sign-off's IR check found 13.9% on VDD and 16.5% on VSS.
 
@@ -544,6 +551,18 @@ Mode       Setup, SS (ps)   Hold, SS (ps)  Hold, FF (ps)
 ``bist``   +54.5            +24.8          +10.2
 ``shift``  +324.2           +25.9          +7.1
 =========  ===============  =============  =============
+
+Sign-off's own timing of the layout of run r07 (flow commit 03394fc), extracted, with 5% OCV, at every corner:
+
+=========  ===============  =============  =============  =============
+Mode       Setup, SS (ps)   Hold, SS (ps)  Hold, TT (ps)  Hold, FF (ps)
+=========  ===============  =============  =============  =============
+``func``   +56.7            +30.2          +16.9          +8.7
+``bist``   +56.7            +30.2          +16.9          +8.7
+``shift``  +3,952           +30.2          +16.9          +8.6
+=========  ===============  =============  =============  =============
+
+The worst setup path runs from ``ld_valid`` into the load skid's head register, whose enable reaches 512 data flops.
 
 The SLVT share stays at or below 28% of the cells, and LVT is unrestricted. Synthesis and layout use LVT and RVT
 cells only.
