@@ -92,3 +92,10 @@ max = 9
 [[goal]]
 figure = "bench_bist_cycles"
 max = 4999
+
+# Outline fixed at RTL freeze: a 1.6:1 core at 48% utilization of cells and macros, 356.400 x 224.640 um,
+# inside a 2.16 um margin, so a die of 360.720 x 228.960 um.
+[[goal]]
+figure = "die_area_um2"
+min = 82500
+max = 82600
