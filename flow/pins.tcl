@@ -131,6 +131,6 @@ puts "East edge: $count pins, every $step tracks"
 # Every port must have been placed here
 foreach term [$block getBTerms] {
   if {[$term getFirstPinPlacementStatus] eq "NONE"} {
-    utl::error FLW 903 "Port [$term getName] has no place on the edges"
+    utl::error FLW 906 "Port [$term getName] has no place on the edges"
   }
 }

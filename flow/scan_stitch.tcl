@@ -1,5 +1,7 @@
 # Scan chains stitched by location, after global placement
 
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count 16
