@@ -4,6 +4,7 @@ include tools/tools.mk
 include handoff.mk
 include checks.mk
 include ci.mk
+include clock.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
