@@ -12,12 +12,15 @@ read_verilog $::env(HANDOFF_NETLIST)
 link_design mxiq
 set block [ord::get_db_block]
 
+# A master without a signal pin (fill, decap, tap) is physical-only and must be left out.
 set masters {}
 foreach inst [$block getInsts] { dict incr masters [[$inst getMaster] getName] }
 set macros 0
-dict for {master count} $masters {
-  if {[regexp {^(FILLER|DECAP|TAPCELL)} $master]} { fail "netlist: $count instances of $master" }
-  if {[[[ord::get_db] findMaster $master] isBlock]} { incr macros $count }
+dict for {name count} $masters {
+  set master [[ord::get_db] findMaster $name]
+  set signals [lmap mterm [$master getMTerms] { if {[$mterm getSigType] in {POWER GROUND}} continue; set mterm }]
+  if {![llength $signals]} { fail "netlist: $count instances of the physical-only $name" }
+  if {[$master isBlock]} { incr macros $count }
 }
 puts "netlist: [llength [$block getInsts]] instances, $macros macros, [llength [$block getBTerms]] ports"
 if {$macros != 18} { fail "netlist: $macros macros, not 18" }
@@ -85,6 +88,25 @@ foreach model $::env(HANDOFF_MODELS) {
     if {![get_property [get_lib_pins $library/mxiq/$clock] is_clock]} { fail "$library: $clock is no clock pin" }
   }
   puts "$library: [dict size $found] pins"
+}
+
+# Constraints of each mode on the netlist as delivered
+# Every object that a written SDC names must be found in that netlist, as at the integrating level, so each query
+# that matches nothing fails.
+foreach lib $::env(HANDOFF_CELL_LIBS) { read_liberty $lib }
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  rename ::$command ::handoff_$command
+  proc ::$command {args} [string map [list COMMAND $command] {
+    set found [::handoff_COMMAND {*}$args]
+    if {![llength $found]} { fail "constraints $::constraints: COMMAND $args matches nothing" }
+    return $found
+  }]
+}
+foreach sdc $::env(HANDOFF_SDCS) {
+  set constraints [file tail $sdc]
+  set before $failures
+  if {[catch {read_sdc $sdc} message]} { fail "constraints $constraints: $message" }
+  if {$failures == $before} { puts "constraints $constraints: every object found in the netlist" }
 }
 
 if {$failures} {
