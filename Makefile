@@ -5,6 +5,7 @@ include handoff.mk
 include checks.mk
 include ci.mk
 include clock.mk
+include pictures.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
