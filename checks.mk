@@ -76,14 +76,32 @@ check-xprop-fault:
 	  echo "check-xprop-fault: the check failed on rob_cpl_valid, as it must"; \
 	else echo "check-xprop-fault: the run failed for another reason ($$log)"; exit 1; fi
 
-# Scan shift through every chain of the layout
+# Scan description of the layout, for the hand-off and the scan shift simulation
 SCAN_DIR := $(CHECKS_DIR)/scan
-check-scan: checks-layout checks-cells
+SCAN_DESCRIPTION := $(SCAN_DIR)/mxiq_scan.txt
+SCAN_LIB_FILES = $(CHECKS_CELL_LIBS) $(CHECKS_PLATFORM)/lib/NLDM/fakeram7_64x256.lib \
+  $(CHECKS_PLATFORM)/lib/NLDM/fakeregfile_32x46.lib
+
+# Description, netlist and log in a folder: $(1) shift constraints, $(2) folder
+scan_description = $(CHECKS_LEF_ENV) LIB_FILES="$(SCAN_LIB_FILES)" LAYOUT_DEF=$(CHECKS_DEF) SHIFT_SDC=$(1) \
+  LAYOUT_SOURCE="$(CHECKS_LAYOUT_DEF) of $$(date -r $(CHECKS_LAYOUT_DEF) '+%F %T')" \
+  NETLIST=$(2)/netlist.v DESCRIPTION=$(2)/mxiq_scan.txt \
+  openroad -exit -no_init scripts/scan_shift/scan_description.tcl > $(2)/description.log 2>&1
+
+.PHONY: scan-description
+scan-description: checks-layout
 	@mkdir -p $(SCAN_DIR)
-	@$(CHECKS_LEF_ENV) LAYOUT_DEF=$(CHECKS_DEF) NETLIST=$(SCAN_DIR)/netlist.v CHAIN_ORDER=$(SCAN_DIR)/chains.txt \
-	  CHAIN_HEADER=$(SCAN_DIR)/chains.svh openroad -exit -no_init scripts/scan_shift/chains.tcl > $(SCAN_DIR)/chains.log 2>&1 || \
-	  { grep "SCAN FAIL\|ERROR\|Error" $(SCAN_DIR)/chains.log; echo "check-scan: FAIL in the chain trace"; exit 1; }
-	@grep "^Scan chains\|^Observation flops" $(SCAN_DIR)/chains.log
+	@rm -f $(SCAN_DESCRIPTION)
+	@$(call scan_description,constraints/shift.sdc,$(SCAN_DIR)) || \
+	  { grep "SCAN FAIL\|ERROR\|Error" $(SCAN_DIR)/description.log; \
+	    echo "scan-description: FAIL ($(SCAN_DIR)/description.log)"; exit 1; }
+	@grep "^Scan chains\|^Observation flops\|^Shift:\|^Test clock mux\|^Reset:" $(SCAN_DIR)/description.log
+	@echo "scan-description: $(SCAN_DESCRIPTION)"
+
+# Scan shift through every chain of the description, on the netlist that it was traced from
+check-scan: scan-description checks-cells
+	@tclsh scripts/scan_shift/scan_header.tcl $(SCAN_DESCRIPTION) $(SCAN_DIR)/scan_chains.svh || \
+	  { echo "check-scan: FAIL in the scan description"; exit 1; }
 	@printf '%s\n' $(CHECKS_NETLIST_MODELS) $(SCAN_DIR)/netlist.v +incdir+$(SCAN_DIR) scripts/scan_shift/scan_shift_tb.sv \
 	  > $(SCAN_DIR)/files.f
 	@status=; log=$(SCAN_DIR)/shift.log; \
@@ -92,18 +110,46 @@ check-scan: checks-layout checks-cells
 	if [ -z "$$status" ] && grep -q "^SCAN PASS" $$log; then echo "check-scan: pass ($$log)"; \
 	else echo "check-scan: FAIL ($$log)"; exit 1; fi
 
-# The check must fail on a netlist with the scan inputs of two flops exchanged
+# The check must fail on a netlist with the scan inputs of two flops exchanged, and on a description that lists
+# two flops of a chain in each other's place. The description must fail when the constraints leave test mode off,
+# which keeps the APB flops on pclk and the reset synchronizers in use.
+SCAN_FAULT_DIR := $(CHECKS_DIR)/scan-fault
 check-scan-fault: check-scan
-	@mkdir -p $(CHECKS_DIR)/scan-fault
-	@python3 scripts/scan_shift/swap_scan_inputs.py $(SCAN_DIR)/netlist.v $(SCAN_DIR)/chains.txt \
-	  $(CHECKS_DIR)/scan-fault/netlist.v
-	@sed 's|^$(SCAN_DIR)/netlist.v$$|$(CHECKS_DIR)/scan-fault/netlist.v|' $(SCAN_DIR)/files.f > $(CHECKS_DIR)/scan-fault/files.f
-	@log=$(CHECKS_DIR)/scan-fault/shift.log; \
-	if $(call sim_check_netlist,$(CHECKS_DIR)/scan-fault/files.f,scan_shift_tb,$(CHECKS_THREADS),$$log); then \
+	@mkdir -p $(SCAN_FAULT_DIR)/order $(SCAN_FAULT_DIR)/mode
+	@python3 scripts/scan_shift/swap_scan_inputs.py $(SCAN_DIR)/netlist.v $(SCAN_DESCRIPTION) $(SCAN_FAULT_DIR)/netlist.v
+	@sed 's|^$(SCAN_DIR)/netlist.v$$|$(SCAN_FAULT_DIR)/netlist.v|' $(SCAN_DIR)/files.f > $(SCAN_FAULT_DIR)/files.f
+	@log=$(SCAN_FAULT_DIR)/shift.log; \
+	if $(call sim_check_netlist,$(SCAN_FAULT_DIR)/files.f,scan_shift_tb,$(CHECKS_THREADS),$$log); then \
 	  echo "check-scan-fault: the check passed broken chains"; exit 1; fi; \
 	grep "FAIL" $$log; \
 	if [ "$$(grep -c '^chain.*FAIL$$' $$log)" = 2 ] && grep -q "^SCAN FAIL" $$log; then \
 	  echo "check-scan-fault: the check failed on the two broken chains, as it must"; \
+	else echo "check-scan-fault: the run failed for another reason ($$log)"; exit 1; fi
+	@python3 scripts/scan_shift/swap_description_flops.py $(SCAN_DESCRIPTION) $(SCAN_FAULT_DIR)/order/mxiq_scan.txt
+	@tclsh scripts/scan_shift/scan_header.tcl $(SCAN_FAULT_DIR)/order/mxiq_scan.txt $(SCAN_FAULT_DIR)/order/scan_chains.svh
+	@sed 's|^+incdir+$(SCAN_DIR)$$|+incdir+$(SCAN_FAULT_DIR)/order|' $(SCAN_DIR)/files.f > $(SCAN_FAULT_DIR)/order/files.f
+	@log=$(SCAN_FAULT_DIR)/order/shift.log; \
+	if $(call sim_check_netlist,$(SCAN_FAULT_DIR)/order/files.f,scan_shift_tb,$(CHECKS_THREADS),$$log); then \
+	  echo "check-scan-fault: the check passed a description out of order"; exit 1; fi; \
+	grep "FAIL" $$log; \
+	if [ "$$(grep -c '^chain.*FAIL$$' $$log)" = 1 ] && \
+	  grep -q "^chain  5: .* shifts through, .* out of place, first at position 500: FAIL$$" $$log; then \
+	  echo "check-scan-fault: the check failed on the flops out of order, as it must"; \
+	else echo "check-scan-fault: the run failed for another reason ($$log)"; exit 1; fi
+	@cp constraints/clocks.sdc constraints/ports.sdc $(SCAN_FAULT_DIR)/mode
+	@sed 's/^set_case_analysis 1 \[get_ports test_mode\]$$/set_case_analysis 0 [get_ports test_mode]/' \
+	  constraints/shift.sdc > $(SCAN_FAULT_DIR)/mode/shift.sdc
+	@grep -q "^set_case_analysis 0 \[get_ports test_mode\]$$" $(SCAN_FAULT_DIR)/mode/shift.sdc || \
+	  { echo "check-scan-fault: no test mode setting to turn off in constraints/shift.sdc"; exit 1; }
+	@rm -f $(SCAN_FAULT_DIR)/mode/mxiq_scan.txt
+	@log=$(SCAN_FAULT_DIR)/mode/description.log; \
+	if $(call scan_description,$(SCAN_FAULT_DIR)/mode/shift.sdc,$(SCAN_FAULT_DIR)/mode); then \
+	  echo "check-scan-fault: the description passed with test mode off"; exit 1; fi; \
+	grep "^SCAN FAIL: [0-9]" $$log || true; \
+	muxed=$$(awk '$$1 == "clock_mux" { print $$4 }' $(SCAN_DESCRIPTION)); \
+	if [ -n "$$muxed" ] && grep -q "^SCAN FAIL: $$muxed scan flops are not clocked from clk in test" $$log && \
+	  grep -q "reads a reset synchronizer in test mode" $$log && [ ! -e $(SCAN_FAULT_DIR)/mode/mxiq_scan.txt ]; then \
+	  echo "check-scan-fault: the description failed on the APB clock and the reset synchronizers, as it must"; \
 	else echo "check-scan-fault: the run failed for another reason ($$log)"; exit 1; fi
 
 # Distance of the collar cells from their macro's pins

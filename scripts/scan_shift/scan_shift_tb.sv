@@ -1,13 +1,11 @@
-// Scan shift through every chain of the layout netlist
+// Scan shift through every chain of the layout netlist, as the scan description gives them
 `timescale 1ns/1ps
 
 module scan_shift_tb;
 
-  `include "chains.svh"
+  `include "scan_chains.svh"
 
-  localparam int CHAINS = 16;
   localparam int MARGIN = 64;
-  localparam real PERIOD = 10.0;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b1;
@@ -51,21 +49,22 @@ module scan_shift_tb;
   logic [31:0]  apb_prdata;
   logic         apb_pready;
   logic         apb_pslverr;
-  logic         test_mode = 1'b1;
-  logic         scan_en = 1'b1;
+  logic         test_mode = TEST_MODE_LEVEL;
+  logic         scan_en = SCAN_ENABLE_LEVEL;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
   mxiq dut (.*);
 
-  always #(PERIOD / 2) clk = ~clk;
+  always #(SHIFT_PERIOD / 2) clk = ~clk;
 
   // Pattern and record of each chain
-  int longest;
   int bits;
   int cycles;
   bit pattern [CHAINS][];
   logic observed [CHAINS][];
+  int misplaced [CHAINS];
+  int first_misplaced [CHAINS];
 
   // Pseudo-random bits, a different sequence on each chain
   task automatic make_patterns();
@@ -90,27 +89,54 @@ module scan_shift_tb;
     return count;
   endfunction
 
+  // Flops that do not hold the bit of their position in the description, after the given number of shifts
+  task automatic check_positions(int shifts);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int position = 0; position < CHAIN_LENGTH[chain]; position++) begin
+        if (flop_bit[chain][position] !== pattern[chain][shifts - 1 - position]) begin
+          if (misplaced[chain] == 0 || position < first_misplaced[chain]) first_misplaced[chain] = position;
+          misplaced[chain]++;
+        end
+      end
+    end
+  endtask
+
+  // Resets at their released level
+  task automatic release_resets();
+    for (int reset = 0; reset < RESETS; reset++) begin
+      case (RESET_PORT[reset])
+        "rst_n": rst_n = !RESET_ACTIVE[reset];
+        "presetn": presetn = !RESET_ACTIVE[reset];
+        default: $fatal(1, "the scan description names a reset %s that the testbench does not drive",
+          RESET_PORT[reset]);
+      endcase
+    end
+  endtask
+
   int failures = 0;
 
   initial begin
-    longest = 0;
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      if (CHAIN_LENGTH[chain] > longest) longest = CHAIN_LENGTH[chain];
+    if (SHIFT_CLOCK != "clk" || TEST_MODE_PORT != "test_mode" || SCAN_ENABLE_PORT != "scan_en") begin
+      $fatal(1, "the scan description shifts on %s with %s and %s, which the testbench does not drive", SHIFT_CLOCK,
+        TEST_MODE_PORT, SCAN_ENABLE_PORT);
     end
-    bits = longest + MARGIN;
-    cycles = bits + longest + MARGIN;
+    release_resets();
+    bits = LONGEST + MARGIN;
+    cycles = bits + LONGEST + MARGIN;
     make_patterns();
     for (int chain = 0; chain < CHAINS; chain++) begin
       observed[chain] = new[cycles];
     end
 
     // Shift
-    // Sample after each rising edge, then drive the next bit, so bit i comes out after i + length edges.
+    // Sample after each rising edge, then drive the next bit, so bit i comes out after i + length edges. While
+    // every flop holds a pattern bit, each is compared with the bit of its position.
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);
+      if (cycle >= LONGEST && cycle <= bits) check_positions(cycle);
       for (int chain = 0; chain < CHAINS; chain++) begin
-        observed[chain][cycle] = scan_out[chain];
-        scan_in[chain] = cycle < bits ? pattern[chain][cycle] : 1'b0;
+        observed[chain][cycle] = scan_out[CHAIN_SCAN_OUT[chain]];
+        scan_in[CHAIN_SCAN_IN[chain]] = cycle < bits ? pattern[chain][cycle] : 1'b0;
       end
     end
 
@@ -119,20 +145,28 @@ module scan_shift_tb;
       automatic int length = CHAIN_LENGTH[chain];
       automatic bit inverting = CHAIN_INVERTING[chain];
       automatic int wrong = misses(chain, length, inverting);
-      if (wrong == 0) begin
-        $display("chain %2d: %4d flops, %s, %0d bits shifted through: pass", chain, length,
+      if (wrong == 0 && misplaced[chain] == 0) begin
+        $display("chain %2d: %4d flops, %s, %0d bits shifted through, every flop in place: pass", chain, length,
           inverting ? "inverting" : "non-inverting", bits);
       end else begin
-        automatic string seen = "matches no chain length";
+        automatic string shift = "shifts through";
+        automatic string order = "every flop in place";
         failures++;
-        for (int other = 1; other + MARGIN <= cycles; other++) begin
-          if (misses(chain, other, 1'b0) == 0 || misses(chain, other, 1'b1) == 0) begin
-            seen = $sformatf("behaves as a chain of %0d flops", other);
-            break;
+        if (wrong > 0) begin
+          shift = $sformatf("%0d of %0d bits wrong on scan_out, matches no chain length", wrong, bits);
+          for (int other = 1; other + MARGIN <= cycles; other++) begin
+            if (misses(chain, other, 1'b0) == 0 || misses(chain, other, 1'b1) == 0) begin
+              shift = $sformatf("%0d of %0d bits wrong on scan_out, behaves as a chain of %0d flops", wrong, bits,
+                other);
+              break;
+            end
           end
         end
-        $display("chain %2d: %4d flops in the layout, %0d of %0d bits wrong on scan_out, %s: FAIL", chain, length,
-          wrong, bits, seen);
+        if (misplaced[chain] > 0) begin
+          order = $sformatf("%0d flop checks out of place, first at position %0d", misplaced[chain],
+            first_misplaced[chain]);
+        end
+        $display("chain %2d: %4d flops in the description, %s, %s: FAIL", chain, length, shift, order);
       end
     end
 

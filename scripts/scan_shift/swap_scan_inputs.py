@@ -4,19 +4,20 @@ import re
 import sys
 
 
-def chain_flops(order_file):
+def chain_flops(description):
     chains = []
-    for line in open(order_file):
-        if line.startswith("chain "):
+    for line in open(description):
+        fields = line.split()
+        if fields and fields[0] == "chain":
             chains.append([])
-        elif line.strip():
-            chains[-1].append(line.strip().replace("\\", ""))
+        elif fields and fields[0] == "flop":
+            chains[-1].append(fields[1])
     return chains
 
 
 def main():
-    netlist_in, order_file, netlist_out = sys.argv[1:4]
-    chains = chain_flops(order_file)
+    netlist_in, description, netlist_out = sys.argv[1:4]
+    chains = chain_flops(description)
 
     # Flop 100 of chain 3 and flop 300 of chain 7, so both chains change length
     flops = [chains[3][100], chains[7][300]]
