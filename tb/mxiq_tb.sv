@@ -1737,15 +1737,67 @@ module mxiq_tb;
     end
   endtask
 
-  // One BIST run over APB; returns CYCLES
+  // The steps of a BIST run after its start: STATUS until done, FAIL, CYCLES, then STATUS once more, since the
+  // status flags cross on separate synchronizers and only the later read is sure to show them settled
+  task automatic bist_results(input logic [31:0] expect_fail, output int cycles_reg, output logic [31:0] fail_reg);
+    logic [31:0] data;
+    logic [4:0] expect_status;
+    int polls;
+
+    expect_status = {2'b00, expect_fail == 0, 2'b10};
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, data);
+      polls++;
+      if (polls > 600) begin
+        fail("BIST run never reported done");
+        break;
+      end
+    end while (!data[1]);
+    if (data[4:0] != expect_status) begin
+      fail($sformatf("BIST STATUS %b when done first shows, %b expected with FAIL %h", data[4:0], expect_status,
+                     expect_fail));
+    end
+
+    apb_read(REG_FAIL, data);
+    if (data != expect_fail) begin
+      fail($sformatf("BIST FAIL register %h, expected %h", data, expect_fail));
+    end
+    fail_reg = data;
+    apb_read(REG_CYCLES, data);
+    cycles_reg = int'(data[15:0]);
+    if (data[31:16] != 0) begin
+      fail($sformatf("CYCLES reads %h, upper bits set", data));
+    end
+
+    apb_read(REG_STATUS, data);
+    if (data[4:0] != expect_status) begin
+      fail($sformatf("BIST STATUS %b after FAIL and CYCLES, %b expected", data[4:0], expect_status));
+    end
+  endtask
+
+  // One BIST run over APB in the order of the BIST description; returns CYCLES
   task automatic run_bist(output int cycles_reg, input bit second_start = 1'b0, input logic [31:0] expect_fail = '0);
     logic [31:0] data;
     logic [31:0] fail_reg;
-    bit busy_seen;
     int polls;
     longint write_start;
     longint write_end;
 
+    // Idle block, core side out of reset and no run active
+    if (!block_idle() || mu_op_valid || st_valid || rob_cpl_valid) begin
+      fail("BIST run started with work in flight");
+    end
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, data);
+      polls++;
+    end while (data[4] && polls < 20);
+    if (data[4] || data[0]) begin
+      fail($sformatf("STATUS %b before the BIST start, with busy or core reset set", data[4:0]));
+    end
+
+    // Start
     @(posedge clk);
     bist_window = 1'b1;
     reset_model();
@@ -1761,34 +1813,13 @@ module mxiq_tb;
       apb_write(REG_CTRL, 32'h1);
     end
 
-    busy_seen = 1'b0;
-    polls = 0;
-    forever begin
-      apb_read(REG_STATUS, data);
-      busy_seen |= data[0];
-      polls++;
-      if (!data[0] && data[1] && (busy_seen || polls > 10)) begin
-        break;
-      end
-      if (polls > 600) begin
-        fail("BIST run never reported done");
-        break;
-      end
+    // The write ends only once the core side has taken the start, so an earlier run's done is already gone
+    apb_read(REG_STATUS, data);
+    if (data[4:0] != 5'b00001) begin
+      fail($sformatf("STATUS %b right after the BIST start, busy alone expected", data[4:0]));
     end
-    if (data[2] != (expect_fail == 0) || data[3] || data[4]) begin
-      fail($sformatf("BIST STATUS %b: pass %b aborted %b core reset %b, FAIL %h expected", data[4:0], data[2],
-                     data[3], data[4], expect_fail));
-    end
-    apb_read(REG_FAIL, data);
-    if (data != expect_fail) begin
-      fail($sformatf("BIST FAIL register %h, expected %h", data, expect_fail));
-    end
-    fail_reg = data;
-    apb_read(REG_CYCLES, data);
-    cycles_reg = int'(data[15:0]);
-    if (data[31:16] != 0) begin
-      fail($sformatf("CYCLES reads %h, upper bits set", data));
-    end
+
+    bist_results(expect_fail, cycles_reg, fail_reg);
     note($sformatf("BIST CYCLES %0d, FAIL %h, ports reopened %0d cycles after the start write began", cycles_reg,
                    fail_reg, bist_rise - write_start));
     if (bist_rise < 0) begin
@@ -2344,8 +2375,16 @@ module mxiq_tb;
         break;
       end
     end
-    if (!data[3] || data[0]) begin
-      fail($sformatf("STATUS %h after a core reset in mid-BIST, aborted expected", data));
+    if (data[4:0] != 5'b01000) begin
+      fail($sformatf("STATUS %h after a core reset in mid-BIST, aborted alone expected", data));
+    end
+    apb_read(REG_FAIL, data);
+    if (data != 0) begin
+      fail($sformatf("FAIL reads %h after a core reset in mid-BIST", data));
+    end
+    apb_read(REG_CYCLES, data);
+    if (data != 0) begin
+      fail($sformatf("CYCLES reads %h after a core reset in mid-BIST", data));
     end
     bist_window = 1'b0;
     run_bist(cycles_reg);
@@ -2362,24 +2401,12 @@ module mxiq_tb;
     tick(200);
     apb_reset_pulse(3);
     begin
-      int polls;
-      polls = 0;
-      forever begin
-        apb_read(REG_STATUS, data);
-        polls++;
-        if (data[1] && !data[0]) break;
-        if (polls > 600) begin
-          fail("BIST never finished after an APB reset");
-          break;
-        end
+      int cycles_after;
+      logic [31:0] fail_reg;
+      bist_results('0, cycles_after, fail_reg);
+      if (cycles_after != cycles_reg) begin
+        fail($sformatf("CYCLES %0d after an APB reset in mid-BIST, %0d before", cycles_after, cycles_reg));
       end
-    end
-    if (!data[2] || data[3]) begin
-      fail($sformatf("STATUS %h after an APB reset in mid-BIST", data));
-    end
-    apb_read(REG_CYCLES, data);
-    if (int'(data[15:0]) != cycles_reg) begin
-      fail($sformatf("CYCLES %0d after an APB reset in mid-BIST, %0d before", data[15:0], cycles_reg));
     end
     bist_window = 1'b0;
     drain();
