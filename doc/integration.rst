@@ -100,39 +100,194 @@ Static drop, sign-off                     10.4 mV VDD, 14.2 mV VSS    sign-off o
 
 The limit is 3% of 0.7 V, which is 21 mV a rail.
 
-Scan
-----
+Scan test
+---------
 
-The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, which start and end on the east edge. In run r07
-they hold 15,896 scan flops. The even chains hold 993 flops and invert the data between input and
-output, and the odd chains hold 994 and do not. The chain order file gives the length, the inversion and the order of
-the flops of every chain for the layout at hand.
+The block has full scan on 16 chains, each from ``scan_in[i]`` to ``scan_out[i]`` on the east edge. The chains are
+stitched by location after placement, so their order changes with every layout, and each layout gets its own scan
+description. On the layout of run r07 they hold 15,896 flops. The even chains have 993 flops and invert the data
+between input and output, and the odd chains have 994 and do not.
 
-For a test, ``test_mode`` is held at 1, ``clk`` runs at 10 ns, and ``scan_en`` is 1 to shift and 0 to capture. Every
-clock gate is enabled while ``scan_en`` is high, so 994 shift cycles load every chain. The 136 collar observation flops
-are on the chains, so the logic that drives each macro is observed, while the macros themselves are tested by BIST.
-The six flops of the three reset synchronizers are not on any chain. No test patterns and no fault coverage have been
-produced for the block.
+Every scan flop is on a chain, the 136 collar observation flops and the 88 APB flops included. The six flops left off
+are the two stages of each of the three reset synchronizers, which have an asynchronous clear and no scan twin in the
+kit. The macros are not on the chains either. Their inputs are observed through the collar observation flops, their
+outputs should be taken as unknown in capture, and BIST tests the macros themselves (Memory BIST, below).
 
-BIST
-----
+=======================  ============  ============  ===========================================================
+Port                     Shift         Capture       Use in test
+=======================  ============  ============  ===========================================================
+``test_mode``            1             1             Puts the APB flops on ``clk``, bypasses the reset synchronizers
+``scan_en``              1             0             Shift enable of every scan flop and clock gate
+``clk``                  10 ns         10 ns         Clock of every chain
+``pclk``                 not used      not used      Blocked by the test clock mux
+``rst_n``, ``presetn``   1             pattern       Synchronous resets of the core and APB flops
+``scan_in[15:0]``        chain data    not used      Chain inputs
+``scan_out[15:0]``       chain data    not used      Chain outputs
+=======================  ============  ============  ===========================================================
 
-A BIST run tests all 18 macros with March C- in three groups of at most eight macros (bank ``b`` in group ``b mod 3``,
-the payload macros in group 0). It takes 1,930 ``clk`` cycles, about 2.1 us, at 8 banks. A run is made before the core
-sends matrix instructions, because the functional logic is held in reset while it runs and the tile contents are undefined after
-it. The registers are described in the interface document (APB registers).
+A test holds ``test_mode`` at 1 throughout. The test clock mux then clocks the APB flops from ``clk``, and the reset
+synchronizers are bypassed, so ``rst_n`` and ``presetn`` reach their flops as synchronous resets, like any other
+pattern input. A pattern goes as follows:
 
-#. Release ``presetn`` and ``rst_n``, and keep the block idle. Every instruction dispatched has been committed, and no
-   load or result row is pending.
-#. Write 1 to bit 0 of ``CTRL`` (0x00C).
-#. Read ``STATUS`` (0x008) until bit 1 (done) is set. Bit 0 is busy, and bit 3 reports a run cut short by a core
-   reset.
-#. Read the result. ``STATUS`` bit 2 is 1 when every macro passed, ``FAIL`` (0x010) has a bit for each failing macro
-   (bit ``2b`` the low macro of bank ``b``, ``2b + 1`` its high macro, 16 and 17 the payload macros), and ``CYCLES``
-   (0x014) holds the length of the run.
+#. Set ``scan_en`` to 1 and give 994 ``clk`` cycles at 10 ns. This loads every chain and unloads the response of the
+   previous pattern on ``scan_out``. The first bit shifted into a 993-flop chain is padding.
+#. Set ``scan_en`` to 0, apply the pattern's inputs and give one ``clk`` pulse to capture.
+#. Set ``scan_en`` back to 1 for the next load.
 
-While the run lasts every input ready of the block is low. The ``bist`` and ``bist_fault`` runs of the testbench check
-this sequence on the RTL, the latter with faults injected into the macro models.
+Shift and capture are both timed at 10 ns in the shift mode, which leaves ``scan_en`` free so that both kinds of path
+are covered. Capture at 1.111 ns is not timed in any mode with ``test_mode`` at 1, so patterns are applied at 10 ns.
+No test patterns and no fault coverage have been produced for the block.
+
+The scan description
+~~~~~~~~~~~~~~~~~~~~
+
+``make scan-description`` writes the description of a layout to ``build/checks/scan/mxiq_scan.txt``. It reads the
+layout that ``CHECKS_LAYOUT_DEF`` names (by default the routed DEF of the build) and the shift constraints. The file is
+plain text, one item a line, with the fields separated by spaces. Lines that begin with ``#`` are comments, and the
+first ones name the layout and the constraints that it was written from. The block lines come first, then a section
+for each chain, which starts with its ``chain`` line and lists its flops in shift order, the one next to ``scan_in``
+first.
+
+================  ============================================  ========================================================
+Line              Fields                                        Run r07
+================  ============================================  ========================================================
+``block``         Design name                                   ``mxiq``
+``test_mode``     Port, and its level throughout the test       ``test_mode 1``
+``scan_enable``   Port, and the level that shifts               ``scan_en 1``
+``shift_clock``   Port, and the period in ns of the shift       ``clk 10.000``
+                  constraints
+``shift_cycles``  Cycles that load the longest chain            ``994``
+``clock_mux``     Test clock mux, the clock that it passes in   ``u_clk_mux clk 88``
+                  test, and the number of scan flops behind it
+``reset``         Port, its asserted level, and its             ``rst_n 0 u_rst_core``
+                  synchronizer, which is bypassed in test
+``unchained``     A sequential cell on no chain                 ``u_rst_core.stage1_n$_DFF_PN0_``
+``chains``        Number of chains                              ``16``
+``chain``         Number, scan input, scan output, length, and  ``0 scan_in[0] scan_out[0] 993 1``
+                  1 if the chain inverts
+``flop``          Instance, and 1 if it holds the inverse of    ``u_seq.u_store_port.u_buffer.ring[1][341]$_DFFE_PP_ 0``
+                  the bit that entered at ``scan_in``
+================  ============================================  ========================================================
+
+Instance names are those of the flat netlist (``6_final.v``), without the backslash that Verilog needs to escape
+them. Each scan flop of the kit drives the chain from its inverting output, so the polarity alternates along a chain
+except where an inverter sits between two flops. After a load, the flop at position p (0 next to ``scan_in``) holds the
+bit applied p cycles before the last one, inverted when its polarity is 1. The last flop of chain 1, at position 993,
+holds the first bit shifted in.
+
+The script takes every block line from the design, not from this page. The clock and its period come from the shift
+constraints, and ``test_mode`` is the one input that they hold constant. The ``scan_en`` level follows from tracing
+that port to the SE pin of every scan flop and clock gate, and the clock of every scan flop is traced back through the
+clock tree with the shift constraints applied, which finds the test clock mux. For the reset bypass the script holds
+the reset ports asserted and then released in test mode, and every reader of a synchronizer output must then be
+constant and follow the ports. When any of this or the chain trace fails, it writes no description.
+
+``make check-scan`` turns the description into the chain table of the scan shift simulation, so that the simulation
+and the hand-off cannot disagree. The simulation drives the levels that the description gives and shifts 1,058 bits
+through every chain of the netlist that the description was traced from. It compares ``scan_out`` with each chain's
+length and inversion, and at 65 cycles in which every flop holds a pattern bit it checks that each flop holds the bit
+of its position and polarity. ``make check-scan-fault`` shows that it fails on a netlist with the scan inputs of two
+flops swapped and on a description that lists two flops of a chain in each other's place, and that the description
+fails when the constraints leave ``test_mode`` at 0.
+
+=========================  ================================================================================
+Check                      Result on the layout of run r07
+=========================  ================================================================================
+``scan-description``       16 chains of 993 and 994 flops, 6 flops without scan, 136 of 136 observation
+                           flops and 88 APB flops on chains, all three reset synchronizers bypassed in test
+``check-scan``             Every chain shifts 1,058 bits with its length and inversion, every flop in place
+``check-scan-fault``       Swapped scan inputs fail chains 3 and 7, the swapped pair of flops fails chain 5
+                           alone, and with ``test_mode`` at 0 the 88 APB flops and the reset bypass fail
+=========================  ================================================================================
+
+Memory BIST
+-----------
+
+Every macro is tested by a March C- BIST at 900 MHz, which software starts and reads back over APB. A run is made
+while the block is idle, normally after reset and before the core sends matrix instructions, because it holds the
+functional logic in reset and leaves the tile contents undefined. The hand-off's BIST description (Wolin-MXIQ memory
+BIST) gives the same steps with a worked example, the instance of every macro and the outcome of each reset.
+
+.. begin scripts/bist_map.py registers
+
+.. Written by scripts/bist_map.py from the RTL at NUM_BANKS = 8. Edit the script or the RTL, not this table.
+
+=======  ===========  =====  ==========  ======  ======  ==================================================
+Address  Register     Bits   Field       Access  Reset   Meaning
+=======  ===========  =====  ==========  ======  ======  ==================================================
+0x000    ``ID``       31:16  block       RO      0x4D51  Constant, identifies the block
+0x000    ``ID``       15:8   banks       RO      8       ``NUM_BANKS``
+0x000    ``ID``       7:0    revision    RO      0x01    Constant
+0x004    ``SCRATCH``  31:0   scratch     RW      0       Free for software, written by byte
+0x008    ``STATUS``   4      core_reset  RO      0       The core domain is in reset, or has just left it
+0x008    ``STATUS``   3      aborted     RO      0       A core reset cut the last run, or its start, short
+0x008    ``STATUS``   2      pass        RO      0       The last run found no failing macro
+0x008    ``STATUS``   1      done        RO      0       The last run has ended and its results are valid
+0x008    ``STATUS``   0      busy        RO      0       A run is in progress
+0x00C    ``CTRL``     0      start       WO      0       1 starts a run, with ``apb_pstrb[0]`` set. Reads 0
+0x010    ``FAIL``     17:0   fail        RO      0       One bit for each macro that failed in the last run
+0x014    ``CYCLES``   15:0   cycles      RO      0       ``clk`` cycles of the last run
+=======  ===========  =====  ==========  ======  ======  ==================================================
+
+.. end scripts/bist_map.py registers
+
+``CTRL``, ``FAIL`` and ``CYCLES`` cross to ``clk`` and take four wait states, the others none. A run goes as follows:
+
+#. Release ``presetn`` and ``rst_n`` and keep the block idle, with every dispatched instruction committed and no load
+   or result row pending.
+#. Read ``STATUS`` until bit 4 (core_reset) is 0, and check that bit 0 (busy) is 0.
+#. Write 0x1 to ``CTRL``. The write ends once the core side has taken the start, so the next ``STATUS`` reads busy.
+#. Read ``STATUS`` until bit 1 (done) is 1, about 70 reads.
+#. Read ``FAIL`` and ``CYCLES``.
+#. Read ``STATUS`` again. The run passed when it shows done 1, pass 1 and aborted 0, and ``FAIL`` is 0. The flags
+   cross on separate synchronizers, so only this later read is sure to show pass settled.
+
+While the run lasts every handshake on ``clk`` is closed, for exactly the ``CYCLES`` count, and the APB port stays in
+use. The macros are tested in three groups so that one group's static drop stays within 3% (``make ir-groups``, under
+Power above):
+
+.. begin scripts/bist_map.py groups
+
+.. Written by scripts/bist_map.py from the RTL at NUM_BANKS = 8. Edit the script or the RTL, not this table.
+
+=====  ================================  =====  ======================  ======
+Group  Macros                            Count  Macro power (estimate)  Cycles
+=====  ================================  =====  ======================  ======
+0      payload lo and hi, banks 0, 3, 6  8      19.6 mW                 640
+1      banks 1, 4, 7                     6      18.0 mW                 640
+2      banks 2, 5                        4      12.0 mW                 640
+=====  ================================  =====  ======================  ======
+
+The macro power is the specification's estimate (3 mW an active ``fakeram7_64x256``, 0.8 mW an active
+``fakeregfile_32x46``). A group marches 64 words with 10 operations each, one a cycle, so it takes 64 x 10 = 640
+cycles. The ``fakeregfile_32x46`` has 32 words and ignores the others.
+
+.. end scripts/bist_map.py groups
+
+.. begin scripts/bist_map.py length
+
+.. Written by scripts/bist_map.py from the RTL at NUM_BANKS = 8. Edit the script or the RTL, not this table.
+
+``CYCLES`` = 1 + 3 x 640 + 9 = 1,930 ``clk`` cycles. It saturates at 65,535.
+
+.. end scripts/bist_map.py length
+
+The run length is fixed by the design. It depends only on the number of groups, not on ``NUM_BANKS`` or on what the
+macros read, and the testbench reads 1,930 in every run (``bench_bist_cycles`` in sign-off run r07, whose goal is at
+most 4,999, under the specification's 5,000). ``FAIL`` bit ``2b`` is the low macro of bank ``b``
+(``u_trf.g_bank[b].u_bank.u_lo.u_ram.u_macro``, bits 255:0), bit ``2b + 1`` its high macro (``u_hi``), and bits 16
+and 17 the low and high payload macros (``u_iq.u_payload_lo.u_ram.u_macro`` and ``u_payload_hi``). A bit names the
+failing macro, not the word or bit.
+
+A core reset (``rst_n``) during a run stops it. ``STATUS`` then reads aborted 1 with busy, done and pass 0, ``FAIL``
+and ``CYCLES`` read 0, and a new run must be started. A ``CTRL`` write open during a core reset ends with
+``apb_pslverr`` and leaves no run behind. An APB reset (``presetn``) during a run leaves the run going. Its results
+read back as usual once the APB side is out of reset, but a start write cut short by ``presetn`` may or may not have
+started a run.
+
+The ``bist``, ``bist_fault`` and ``resets`` runs of the testbench follow these steps on the RTL. ``bist`` measures
+``CYCLES`` and the port closure, ``bist_fault`` checks ``FAIL`` against 23 runs with read faults injected into the
+macro models (``tests/cases/bist_faults.txt``), and ``resets`` covers each reset in mid-run.
 
 Open items
 ----------
