@@ -6,6 +6,7 @@ include checks.mk
 include ci.mk
 include clock.mk
 include pictures.mk
+include cells.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
