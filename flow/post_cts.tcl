@@ -84,6 +84,30 @@ foreach entry $::macro_clock_pins {
   if {$group ne "NULL"} { $group addInst $buffer }
   incr macro_buffers
 }
+# Spare flops onto the leaf whose nearest register lies closest to them
+set clock_net [[$block findBTerm clk] getNet]
+foreach pin $::spare_clock_pins {
+  lassign [[$pin getInst] getLocation] x y
+  set best ""
+  set best_distance 1e18
+  dict for {net sinks} $leaves {
+    if {![dict exists $sources $net] || [dict get $sources $net] ne [$clock_net getName]} continue
+    foreach sink $sinks {
+      lassign [[$sink getInst] getLocation] sink_x sink_y
+      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 984 "No leaf of the clk tree for spare flop [[$pin getInst] getName]"
+  }
+  $pin connect [$block findNet $best]
+}
+puts "Clock tree: [llength $::spare_clock_pins] spare flops on the nearest leaves"
+
 global_connect
 puts "Clock tree: [llength $::macro_clock_pins] macro clock pins on $macro_buffers buffers of their own beside the register leaves"
 

@@ -18,3 +18,16 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Clock tree: [llength $::macro_clock_pins] macro clock pins taken off the clock"
+
+# Spare flops
+# They are taken off the clock too, so that the tree is built for the logic alone, and each is joined to the leaf
+# nearest to it once the tree is built.
+set ::spare_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  set pin [$inst findITerm CLK]
+  if {[$pin getNet] ne $clock_net} continue
+  lappend ::spare_clock_pins $pin
+  $pin disconnect
+}
+puts "Clock tree: [llength $::spare_clock_pins] spare flop clock pins taken off the clock"
