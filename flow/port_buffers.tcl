@@ -26,3 +26,26 @@ foreach bterm [$block getBTerms] {
   puts "Port buffers: $name had [llength $loads] loads without a buffer"
 }
 puts "Port buffers: $port_buffer_count inputs buffered"
+
+# Hold delay on the row data inputs
+# Rows on ld_data and mu_res_data are taken into skid registers whose enables come from ld_valid and mu_res_valid.
+# Their minimum input delay of 0 needs some 30 ps of hold delay at FF. Left to hold repair, it lands on the
+# register's D pin, which the enable path shares, and three buffers there cost the worst setup path 85 ps at SS.
+# A delay cell behind each data port's buffer holds the data alone.
+set hold_delay_cell HB4xp67_ASAP7_75t_R
+set hold_delay_count 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match {ld_data\[*} $name] && ![string match {mu_res_data\[*} $name]} continue
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} {
+    utl::error FLW 985 "Input $name drives [llength $loads] pins, not one port buffer"
+  }
+  set port_buffer [[lindex $loads 0] getInst]
+  set buffered [[$port_buffer findITerm Y] getNet]
+  incr hold_delay_count
+  insert_buffer -net [$buffered getName] -buffer_cell $hold_delay_cell \
+    -buffer_name port_hold_$hold_delay_count -net_name port_hold_net_$hold_delay_count
+}
+puts "Port buffers: $hold_delay_count row data inputs with a hold delay cell"
