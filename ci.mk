@@ -3,44 +3,85 @@
 include tools/ci_tools.mk
 
 CI_DIR := build/ci
-CI_THREADS := 4
-CI_FLOW_VARS := BUILD=$(CI_DIR)/flow THREADS=$(CI_THREADS) NUM_CORES=$(CI_THREADS)
+CI_LOGS := $(CI_DIR)/logs
+CI_RESULTS := $(CI_DIR)/results
 CI_PLACED_DEF := $(CI_DIR)/flow/results/asap7/mxiq/base/3_place.def
 SIGNOFF_CONFIG := signoff/mxiq.toml
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-# Steps in order
-# Every step but the first reads the placed layout, so they are not run once the flow has failed.
-CI_STEPS := ci-function check-place equiv equiv-fault ci-early check-floorplan check-floorplan-fault check-vt \
-  check-vt-fault
+# Threads of each step, fixed so that every run repeats exactly
+# The early sign-off times nine pairs of mode and corner one thread each, then audits the three modes. From 7
+# cores on it audits all three at once, where 4 and 6 left the shift audit for a second pass of about 250 s.
+CI_THREADS := 4
+CI_FUNCTION_JOBS := 4
+CI_EARLY_JOBS := 7
+CI_FLOW_VARS := BUILD=$(CI_DIR)/flow THREADS=$(CI_THREADS) NUM_CORES=$(CI_THREADS)
 
-.PHONY: ci ci-function ci-early equiv equiv-fault
+# Steps in the order of the report
+# Every step after check-place reads the flow's results, so none of them runs once the flow has failed.
+CI_STEPS := ci-function check-place ci-early check-floorplan check-floorplan-fault check-vt check-vt-fault equiv \
+  equiv-fault
+CI_PLACED_STEPS := $(filter-out ci-function check-place,$(CI_STEPS))
+CI_STEP_TARGETS := $(addprefix ci-step-,$(CI_STEPS))
+
+.PHONY: ci ci-function ci-early equiv equiv-fault $(CI_STEP_TARGETS)
 
 ci:
-	@mkdir -p $(CI_DIR)/logs
-	@passed=0; failed=0; flow=placed; begin=$$(date +%s); \
+	@rm -rf $(CI_LOGS) $(CI_RESULTS) && mkdir -p $(CI_LOGS) $(CI_RESULTS)
+	@date +%s > $(CI_RESULTS)/begin
+	@$(MAKE) --no-print-directory -j 3 --output-sync=target $(CI_STEP_TARGETS) || true
+	@passed=0; failed=0; begin=$$(cat $(CI_RESULTS)/begin); \
+	echo; printf '%-22s %-6s %7s %7s\n' step result start time; \
 	for step in $(CI_STEPS); do \
-	  log=$(CI_DIR)/logs/$$step.log; start=$$(date +%s); \
-	  if [ $$flow = failed ]; then \
-	    echo "the flow failed, so $$step was not run" > $$log; result=FAIL; \
-	  elif $(MAKE) --no-print-directory $$step $(CI_FLOW_VARS) > $$log 2>&1; then \
-	    result=pass; \
-	  else \
-	    result=FAIL; [ $$step = check-place ] && flow=failed; \
-	  fi; \
+	  result=FAIL; start=-; seconds=-; \
+	  if [ -s $(CI_RESULTS)/$$step ]; then read result start seconds < $(CI_RESULTS)/$$step; fi; \
 	  if [ $$result = pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	  printf '%-22s %-4s %5d s\n' $$step $$result $$(( $$(date +%s) - start )); \
-	  if [ $$result = pass ]; then tail -n 4 $$log; else tail -n 30 $$log; fi | sed 's/^/    /'; \
+	  printf '%-22s %-6s %5s s %5s s\n' $$step $$result $$start $$seconds; \
 	done; \
-	echo "CI took $$(( $$(date +%s) - begin )) s, logs in $(CI_DIR)/logs"; \
+	echo "CI took $$(( $$(date +%s) - begin )) s, logs in $(CI_LOGS)"; \
 	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary.txt; \
 	[ $$failed -eq 0 ]
+
+# Order of the steps
+# The function sign-off runs beside the flow, and the early sign-off starts once the layout is placed, beside
+# the short checks. The equivalence waits for the function sign-off as well, so that no more than 12 threads
+# run at once (4 and 7 and one short check, then 7 and 4).
+ci-step-ci-early ci-step-check-floorplan: ci-step-check-place
+ci-step-check-floorplan-fault: ci-step-check-floorplan
+ci-step-check-vt: ci-step-check-floorplan-fault
+ci-step-check-vt-fault: ci-step-check-vt
+ci-step-equiv: ci-step-check-vt-fault ci-step-ci-function
+ci-step-equiv-fault: ci-step-equiv
+
+# One step with its log, result, start and time
+# A step always succeeds here, so that the others go on, and its result is read back from CI_RESULTS. It runs
+# in a make of its own, without the jobs and output sync of the schedule, as it would alone. The steps after
+# check-place take the flow's results as they are (make -o), so that a source edited during the run can't start
+# the flow again under a step that is reading the layout.
+CI_STEP_MAKEFLAGS = $(filter-out -j% -O% --jobserver-auth=% --sync-mutex=%,$(MAKEFLAGS))
+CI_KEEP_FLOW := -o synth -o floorplan -o place
+ci_placed_step = $(filter $*,$(CI_PLACED_STEPS))
+$(CI_STEP_TARGETS): ci-step-%:
+	@log=$(CI_LOGS)/$*.log; start=$$(date +%s); \
+	if [ -n "$(ci_placed_step)" ] && ! grep -q '^pass ' $(CI_RESULTS)/check-place 2> /dev/null; then \
+	  echo "the flow failed, so $* was not run" > $$log; result=FAIL; \
+	elif MAKEFLAGS="$(CI_STEP_MAKEFLAGS)" $(MAKE) --no-print-directory $* $(CI_FLOW_VARS) \
+	  $(if $(ci_placed_step),$(CI_KEEP_FLOW)) > $$log 2>&1; then \
+	  result=pass; \
+	else \
+	  result=FAIL; \
+	fi; \
+	echo "$$result $$(( start - $$(cat $(CI_RESULTS)/begin) )) $$(( $$(date +%s) - start ))" > $(CI_RESULTS)/$*
+	@read result start seconds < $(CI_RESULTS)/$*; \
+	printf '%-22s %-4s %5d s\n' $* $$result $$seconds; \
+	if [ $$result = pass ]; then tail -n 4 $(CI_LOGS)/$*.log; else tail -n 30 $(CI_LOGS)/$*.log; fi | sed 's/^/    /'
 
 # Function sign-off
 # Checks that the pending list covers leave the verdict OPEN, which still passes here.
 ci-function:
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(CI_THREADS) --only $(FUNCTION_CHECKS) --out $(CI_DIR)/signoff-function || status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_JOBS) --only $(FUNCTION_CHECKS) --out $(CI_DIR)/signoff-function || \
+	  status=$$?; \
 	python3 scripts/signoff_verdict.py $(CI_DIR)/signoff-function/report.json --verdicts PARTIAL,OPEN \
 	  --checks $(FUNCTION_CHECKS) && [ $$status -eq 0 ]
 
@@ -48,7 +89,7 @@ ci-function:
 ci-early:
 	@test -f $(CI_PLACED_DEF) || { echo "ci-early: no placed layout at $(CI_PLACED_DEF)"; exit 1; }
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(CI_THREADS) --early $(CI_PLACED_DEF) --out $(CI_DIR)/signoff-early || status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_EARLY_JOBS) --early $(CI_PLACED_DEF) --out $(CI_DIR)/signoff-early || status=$$?; \
 	python3 scripts/signoff_verdict.py $(CI_DIR)/signoff-early/report.json --verdicts PARTIAL && [ $$status -eq 0 ]
 
 # Equivalence of the placed netlist with the RTL
