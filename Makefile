@@ -7,6 +7,7 @@ include ci.mk
 include clock.mk
 include pictures.mk
 include cells.mk
+include release.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c

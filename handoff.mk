@@ -96,6 +96,14 @@ handoff:
 	    printf "%-20s %6d %14s %14.1f\n", "All active", macros, "", total; \
 	    if (macros != 18) exit 1 }' $(HANDOFF_DIR)/mxiq.v > $(HANDOFF_DIR)/macro_power.txt || \
 	  { echo "handoff: the netlist does not hold the 18 macros"; exit 1; }
+
+	@# Test descriptions: the scan chains traced from this layout, and the memory BIST
+	@$(MAKE) --no-print-directory scan-description BUILD=$(HANDOFF_FROM) CHECKS_DIR=$(abspath $(HANDOFF_LOGS))/checks \
+	  CHECKS_LAYOUT_DEF=$(HANDOFF_RESULTS)/6_final.def > $(HANDOFF_LOGS)/scan_description.log 2>&1 || \
+	  { tail -5 $(HANDOFF_LOGS)/scan_description.log; exit 1; }
+	cp $(HANDOFF_LOGS)/checks/scan/mxiq_scan.txt $(HANDOFF_DIR)/mxiq_scan.txt
+	cp doc/handoff/mxiq_bist.rst $(HANDOFF_DIR)/mxiq_bist.rst
+
 	@$(call handoff_check,$(HANDOFF_DIR)/mxiq.lef,$(HANDOFF_LOGS)/check.log,$(HANDOFF_DIR))
 	@python3 scripts/handoff_package.py manifest --dir $(HANDOFF_DIR) --logs $(HANDOFF_LOGS) --run $(HANDOFF_RUN) \
 	  --source $(HANDOFF_RESULTS)/6_final.odb

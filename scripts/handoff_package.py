@@ -22,6 +22,8 @@ VIEWS = {
     "mxiq_ss.lib": "Timing model at SS (0.63 V, 100 C), functional mode",
     "mxiq_ff.lib": "Timing model at FF (0.77 V, 0 C), functional mode",
     "macro_power.txt": "Active power of the 18 macros, estimates",
+    "mxiq_scan.txt": "Scan chains in shift order, with the shift clock and the test settings",
+    "mxiq_bist.rst": "Memory BIST registers, sequence, groups and failure bits",
 }
 VIEWS.update({f"mxiq_{mode}.sdc": f"Constraints of {MODE_TITLES[mode]}" for mode in MODES})
 
