@@ -61,6 +61,7 @@ set rules {
   3_3_place_gp       {spare_*}                            {spare cells}
   3_4_place_resized  {load_slew*}                         {design repair}
   3_5_place_dp       {port_buf_*}                         {port buffers}
+  3_5_place_dp       {port_hold_*}                        {port hold delay}
   3_5_place_dp       {remap* rebuffer* load_slew*}        {setup repair}
   4_1_cts            {clkbuf_* clock_*}                   {clock tree}
   4_1_cts            {remap* rebuffer* load_slew*}        {setup repair}
@@ -82,6 +83,7 @@ foreach {rule_stage patterns step} $rules {
 proc step_of {name stage type} {
   if {$type eq "BLOCK"} { return macros }
   if {$stage eq $::synthesis_stage} { return synthesis }
+  if {[string match spare_* $name]} { return "spare cells" }
   if {$type eq "CORE_WELLTAP" || [string match ENDCAP* $type]} { return "taps and end caps" }
   if {$type eq "CORE_SPACER"} { return "fill and decap" }
   if {[string match CORE_TIE* $type]} { return "tie cells" }
@@ -102,7 +104,7 @@ set previous {}
 set stage_rows {}
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-set placed_steps {synthesis {tie cells} {port buffers} {design repair} {setup repair} {clock tree} {hold repair}
+set placed_steps {synthesis {tie cells} {port buffers} {port hold delay} {design repair} {setup repair} {clock tree} {hold repair}
   {post-route repair} {scan-out buffers} {spare cells} unclassified}
 foreach list_stage $stages {
   set file $cells_dir/$list_stage.cells
