@@ -48,31 +48,45 @@ interface document (Resets). In scan test the synchronizers are bypassed and bot
 Hand-off views
 --------------
 
-``make gds`` runs the flow from synthesis to the merged GDS and leaves its views in
-``build/flow/results/asap7/mxiq/base``. ``make signoff`` builds the same and runs sign-off and the project's own checks
-on it.
+``make handoff`` writes the hand-off package of a build into ``build/NAME/handoff``, from the routed database of that
+same build, and ``make release`` writes it as part of the release call. ``manifest.txt`` gives each file's size and
+SHA-256 with the commit and run that it came from.
 
-================================  ===========================================  =========================
-View                              File                                         Built by
-================================  ===========================================  =========================
-Layout                            ``6_final.gds``                              ``make gds``
-Netlist                           ``6_final.v``                                ``make gds``
-Placed and routed design          ``6_final.def``                              ``make gds``
-Parasitics                        ``6_final.spef``                             ``make gds``
-Constraints, one file a mode      ``constraints/func.sdc``, ``bist.sdc``,      in the repository
-                                  ``shift.sdc``
-Scan chains                       ``build/checks/scan/chains.txt``             ``make check-scan``
-Bump sites                        ``build/flow/bumps.toml``                    ``make bumps``
-Layout picture                    ``build/flow/final.png``                     ``make picture-final``
-================================  ===========================================  =========================
+===================  ==========================================================================================
+File                 Contents
+===================  ==========================================================================================
+``mxiq.gds``         Layout, merged with the cells' GDS (the macros are abstracts in this kit)
+``mxiq.lef``         Abstract: signal pins on M4 and M5, VDD and VSS on M9, every used layer obstructed
+``mxiq.v``           Netlist without physical-only cells (fill, decap and tap cells, which have no signal pin)
+``mxiq_physical.v``  Netlist of every placed cell, with its supply connections
+``mxiq.spef``        Parasitics of the routed layout
+``mxiq_ss.lib``      Timing model at SS (0.63 V, 100 C)
+``mxiq_ff.lib``      Timing model at FF (0.77 V, 0 C)
+``mxiq_func.sdc``    Constraints of the functional mode, stand-alone
+``mxiq_bist.sdc``    Constraints of the memory BIST mode, stand-alone
+``mxiq_shift.sdc``   Constraints of scan shift and capture, stand-alone
+``mxiq_scan.txt``    Scan chains in shift order with the test settings (`Scan test`_)
+``mxiq_bist.rst``    Memory BIST registers, sequence, groups and failure bits (`Memory BIST`_)
+``macro_power.txt``  Active power of the 18 macros, the specification's estimates
+===================  ==========================================================================================
 
-``make handoff`` copies the views above into ``build/handoff`` and adds a LEF abstract (``mxiq.lef``), a Liberty
-timing model for the slow and the fast corner (``mxiq_slow.lib``, ``mxiq_fast.lib``, each written in a session with
-that one corner loaded, from ``constraints/handoff.sdc``, which sets no driving cell), the netlist without fill and
-tap cells, and the macro power estimates, and reads each view back. ``make clock-skew`` reports the insertion delay of
-every register and macro clock pin at both corners. The mode constraints read the mean clock arrival through a helper
-of the machine's sign-off installation (``ports.sdc``), so they need that installation or a replacement for the
-helper.
+Tie cells drive logic, so both netlists keep them. The kit has one extraction rule set, and sign-off's SS, TT and FF
+parasitics of run r07 are the same file, so ``mxiq.spef`` stands for every corner. Each timing model is written in a
+session with only its own corner loaded, from ``constraints/handoff.sdc``, which sets no driving cell, load,
+uncertainty or derate, because the top applies its own.
+
+The project's mode constraints find the mean clock arrival through a helper of our sign-off installation, which an
+integrator does not have. The hand-off SDCs are therefore written by the timer from each mode's own constraints
+applied to the routed layout and its parasitics, with every value resolved: their port budgets count from a fixed
+``-reference_pin``, the clock pin of the register nearest the mean clock arrival at SS. ``make handoff`` reads each one
+back alone on the layout and fails when its worst setup, its worst hold or the slack at any port or macro input lies
+more than 1 ps from what the project's constraints give at SS. At FF the project's constraints pick the reference
+register afresh, so the same files read a few picoseconds away there (up to 16.5 ps at single ports in run r08), which
+the package states. ``make clock-skew`` reports the insertion delay of every register and macro clock pin at both
+corners, and ``make clock-structure`` the tree itself.
+
+The bump sites that the drop analysis feeds from (``make bumps``) and the layout pictures (``make picture-final``,
+``make picture-units``, ``make picture-channel``) come from the same build.
 
 Power
 -----

@@ -21,7 +21,7 @@ Bank                                two ``fakeram7_64x256`` (bits 255:0 and 511:
 Queue payload                       two ``fakeregfile_32x46``, 92 bits per entry
 Issue queue and rename log          32 entries each
 Branch tags and checkpoints         16
-Standard cells                      68,174 synthesized, 92,857 routed (run r07, flow commit 03394fc)
+Standard cells                      68,174 synthesized, 92,737 routed (run r08, flow commit 6aa691a)
 Core                                356.400 x 224.640 um
 Die                                 360.720 x 228.960 um
 ==================================  ============================================================
@@ -30,9 +30,10 @@ The bank count moves the size most. We synthesized RTL commit bc44c57 flat at 6,
 53,911, 59,170 and 65,636 cells, so each bank adds about 2,600 to 3,200. Six banks come nearest to the target of 50,000 cells, but the
 reference model runs the sustained kernel at 79% of the row rate with 6 banks and at 97% with 7 (see
 `Sustained kernel`_), so ``NUM_BANKS`` stays at 8. Synthesis keeps the two collar modules apart for placement (see
-`Memory test`_), which brings the 8-bank netlist to 68,174 cells, 15,902 of them registers. Layout then adds the
-clock tree, 7,085 hold buffers and the repair buffers, and the signed-off block of run r07 (flow commit 03394fc) holds
-92,857 standard cells, not counting fill and tap cells (92,833 in flow commit aab4334).
+`Memory test`_), which brings the 8-bank netlist to 68,174 cells, 15,902 of them registers. Layout then adds
+28,641 cells, 1,178 of them spare cells, and removes 4,060 synthesized ones in repair (`Cells added in layout`_). The
+block of run r08 (flow commit 6aa691a) holds 92,737 standard cells, not counting fill and tap cells. The plan
+expected about 6,000 cells from layout; the measured figure is nearly five times that.
 
 Units
 -----
@@ -346,9 +347,9 @@ document (Resets).
 Scan
 ----
 
-Full scan puts 15,896 flops on 16 chains of 993 or 994 flops (flow commit aab4334), well within the 10% balance. The
-plan expected about 560 flops a chain, but the netlist has 15,902 registers, most of them in the 512-bit port
-registers, skid rows and band registers. The six flops left off the chains are the two stages of each of the three
+Full scan puts 16,048 flops on 16 chains of 1,003 flops (run r08), well within the 10% balance: the 15,896 scan
+flops of the netlist and the 152 spare flops. The plan expected about 560 flops a chain, but the netlist has 15,902
+registers, most of them in the 512-bit port registers, skid rows and band registers. The six flops left off the chains are the two stages of each of the three
 reset synchronizers, which have an asynchronous set or clear and no scan twin in the kit.
 
 The chains are stitched by location after global placement, in 16 stripes of equal count from south to north, and
@@ -368,21 +369,24 @@ The floorplan script derives the outline from the synthesized netlist, at 48% ut
 the core and an aspect of 1.6:1, and it does so on every run until the outline is fixed at RTL freeze. It counts every flop at the area of its scan twin and allows 12% more cell area for
 the clock tree, hold and repair buffers. At 8 banks, on RTL commit bc44c57 and flow commit aab4334:
 
-=======================================================  ===============
-Item                                                     Area
-=======================================================  ===============
-16 bank macros, 33.25 x 46.8 um each                     24,898 um2
-2 payload macros, 6.08 x 16.8 um each                    204 um2
-Standard cells with scan, plus 12% for layout            12,917 um2
-Total                                                    38,019 um2
-Core at 48%                                              79,206 um2
-=======================================================  ===============
+=================================================  ==============  ===========================
+Item                                               Planned         Measured, run r08 (routed)
+=================================================  ==============  ===========================
+16 bank macros, 33.25 x 46.8 um each               24,898 um2      24,898 um2
+2 payload macros, 6.08 x 16.8 um each              204 um2         204 um2
+Standard cells with scan, plus 12% for layout      12,917 um2      13,915 um2, 20.7% more
+                                                                   than the scan netlist
+Tap and end cells                                  not counted     220 um2
+Total                                              38,019 um2      39,237 um2
+Core at 48%                                        79,206 um2      80,062 um2 at 49.0%
+=================================================  ==============  ===========================
 
 A 1.6:1 rectangle of 79,206 um2 is sqrt(79,206 x 1.6) = 356.0 um wide. The width is rounded up to 356.400 um, a
 multiple of the 0.432 um grid that placement sites and M5 tracks share, and the height, 356.4 / 1.6 = 222.75 um, is
 rounded up to 224.640 um on the 2.16 um grid of rows and M4 tracks. With a 2.16 um margin on each side the die is
-360.720 x 228.960 um. After routing, cells and macros fill 49% of the core (39,240 um2), because layout added more
-than the 12% that was allowed.
+360.720 x 228.960 um. After routing, cells and macros fill 49.0% of the core, because layout added 20.7% to the
+scan netlist's 11,533 um2 of cells, not the 12% that was allowed, and the spare cells take 143.5 um2 of that. The
+frozen outline leaves the block 1 point over the target after routing, and 47.8% after placement.
 
 The macros sit in two rows of eight. Low halves (bits 255:0) of every bank are in the west half and high halves in the
 east half, so no bit crosses the die from side to side. Within each half the macros face in pairs across a channel,
@@ -418,7 +422,43 @@ Global routing of flow commit aab4334 leaves 158 tracks over the derated capacit
 cells inside each macro's pin edge, where M6 is the only free horizontal layer. The router clears them and finishes
 with no violation. Before the collar fences the count was 556 (run r03). In run r07 (flow commit 03394fc), with the
 payload macros' own M6 straps, the count is 166, 112 of them on M6 and 39 on M7, and the router again finishes with
-no violation.
+no violation. With the spare cells and the hold delay cells of run r08 it is 188, 146 of them on M6, again with no
+violation after routing.
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare gates so that a late logic fix can be made in metal alone. They are placed in 38 groups
+after global placement (flow/spare_cells.tcl): a row of ten groups along the middle of each band, 35.6 um apart, and
+one at the centre of each of the eight macro channels. Every register of the routed block of run r08 lies within
+30.0 um of a group, against the 40 um that we aim for. A group is 31 cells in a cluster about 5 um across:
+
+=====================  =======  =====================================================================
+Cell                   Count    Use in a fix
+=====================  =======  =====================================================================
+``INVx2``              4        inverting a condition, or the select of the mux
+``BUFx2``              2        restoring drive on a long or heavily loaded net
+``NAND2x1``            4        gating a condition, the most common fix
+``NOR2x1``             4        gating with the other polarity
+``AOI21x1``            2        a gated term folded into an existing AND-OR
+``OAI21x1``            2        the same with the other polarity
+``AOI22x1``            1        two gated terms
+``OAI22x1``            1        two gated terms, other polarity
+``AO22x1``             2        a 2:1 mux with one inverter (the kit has no mux cell)
+``SDFHx1`` (LVT)       4        a pipeline stage or a state bit
+``TIELOx1``            5        ties for the inputs, at most 12 inputs each
+=====================  =======  =====================================================================
+
+The gates are mostly two-input cells, because a late fix usually adds or drops one condition, and the flops are a
+third of the area, because a fix that needs a new state bit or a retimed stage has nowhere else to find one. All
+1,178 cells take 143.5 um2, 1.04% of the other 13,772 um2 of cells. Their inputs, and the flops' data pins, are tied
+low through the group's tie cells, and their outputs are left open. The gates and ties are kept from repair. The
+flops are taken off the clock before the tree is built and joined afterwards to the leaf nearest to them, as the
+macros are, and they are on the scan chains, so they are shifted like every other flop and stay scanned once a fix
+uses one. Every cell is named ``spare_<group>_<kind>_<index>``, with groups ``s0`` to ``s9``, ``m0`` to ``m9`` and
+``n0`` to ``n9`` in the south, middle and north bands from west to east and ``c0`` to ``c7`` in the channels, the
+lower row first, so a fix script finds a group with ``get_cells spare_n3_*``. ``flow/spare_report.tcl`` reports the
+groups and the register farthest from them for a layout.
 
 Power grid and IR drop
 ----------------------
@@ -479,8 +519,35 @@ Clock tree
 
 The clock enters at the middle of the west edge. The tree builder makes a tree of BUFx12-class buffers (``BUFx16f`` at
 the root, then ``BUFx12f``, ``BUFx8`` and ``BUFx4``) under a skew bound of 40 ps, which keeps the port registers well
-inside the 56 ps (5% of the period) allowed around the mean clock arrival. In flow commit aab4334 the latency is 383 to
-403 ps and the skew 20.4 ps, by the tree builder's own report.
+inside the 56 ps (5% of the period) allowed around the mean clock arrival. ``make clock-structure`` reports the tree
+of a routed build at SS and FF. In run r08 the root buffer stands beside the pin at (2.9, 120.6) um, one ``BUFx12f``
+at (99.1, 115.7) carries the clock on along the middle band, and the first branch is a ``BUFx16f`` at (166.4, 116.0),
+16 um from the centre of the core, which feeds all 16,074 sinks through three children. The wire from the pin to that
+branch is 174.9 um routed (167.2 um Manhattan, 160.8 um of it on M6), and the clock leaves the branch 107.9 ps after
+the pin at SS. Nominal insertion delay, midway between the early and late arrival, in ps:
+
+=========================  ========  ======================  ======================
+Sinks                      Count     SS min / mean / max     FF min / mean / max
+=========================  ========  ======================  ======================
+South band                 3,907     348.4 / 356.3 / 389.0   208.0 / 216.3 / 233.9
+South macro row channels   133       352.4 / 372.1 / 386.6   214.9 / 227.1 / 234.9
+Middle band                4,622     345.9 / 362.6 / 379.7   207.5 / 220.6 / 235.6
+North macro row channels   177       353.6 / 366.8 / 379.2   214.9 / 224.0 / 232.0
+North band                 7,123     344.9 / 355.2 / 379.2   205.6 / 214.5 / 229.5
+Macro clock pins           20        355.6 / 371.1 / 388.2   214.7 / 226.3 / 235.6
+All registers              15,962    344.9 / 357.9 / 389.0   205.6 / 216.9 / 235.6
+=========================  ========  ======================  ======================
+
+The registers west and east of the centre line arrive at 358.6 and 357.2 ps on average at SS, so the east channel
+columns are not late (Design review, DR-13). The plan asked for the clock to be taken to the centre of the middle band
+and distributed from there. The tree builder's tree already does that before it branches, and a root buffer placed
+at the centre by hand, with the tree builder working below it from the same placement, made the tree slower: 414 to
+441 ps of latency against 391 to 408 ps, by the tree builder's own report (run r08, experiment). The 20 worst setup
+paths of run r08 all start at input ports (``st_ready``, ``ld_valid``, ``disp_valid``), which launch at their
+external delay from the mean arrival and share no clock path with their capture register, so their clock OCV (24 to
+32 ps, 29 ps on average) falls only with the insertion delay. A centre root lowers neither, so the tree builder's tree
+is the structure of the block. Its latency varies with the placement by some tens of picoseconds (332.6 ps on average
+at SS in run r07, 357.9 ps in run r08), and the port budgets follow it, since they count from the mean arrival.
 
 The macros' clock pins are taken off the clock before the tree is built, so that the builder does not make them a
 tree of their own. Afterwards each of the 20 macro clock pins (one on each bank macro, two on each payload macro) is
@@ -488,9 +555,67 @@ driven by its own copy of the buffer that drives the nearest register leaf, fed 
 collar fence. A macro clock pin loads as much as fifty registers. Hung on the leaf itself in run r03, it made the leaf
 and its registers late, and hold repair padded every path into them (14,783 hold buffers, 7,294 with the copies).
 
+The 152 spare flops are taken off the clock in the same way and hung afterwards on the leaf whose nearest register
+lies closest to them. With them in the tree its latency was 391 to 408 ps, and without them 380 to 400 ps, on the same
+placement.
+
 The core reset synchronizer sits in a small fence beside ``rst_n`` at the end of a branch, where the leaf comes about
 80 ps after the mean arrival. Its flops launch the reset gating of every output valid and ready, so they are clocked
 one level up the tree.
+
+Cells added in layout
+---------------------
+
+``make cell-breakdown`` counts the cells of a routed build by the step that added them, from the name of each cell and
+the stage at which it first appears, and sorts the hold buffers by the endpoints that they pad. Run r07 is the
+signed-off layout before the spare cells, and run r08 the one with them and with the hold delay cells at the data
+ports:
+
+=========================  ==================  ==================
+Step                       Run r07             Run r08
+=========================  ==================  ==================
+Port buffers               2,753               2,745
+Hold delay at data ports   none                1,022
+Design repair              11,056              10,591
+Setup repair               5,177               5,985
+Clock tree                 3,117               2,597
+Hold repair                7,085               4,409
+Spare cells                none                1,178
+Tie and scan-out cells     114                 114
+Post-route repair          0                   0
+Synthesized cells kept     63,555              64,096
+Placed cells               92,857              92,737
+=========================  ==================  ==================
+
+Hold buffers by endpoint class, with the hold slack at their endpoints at FF in the ``func`` mode:
+
+==============================  ============  ============  =================================
+Endpoints                       Run r07       Run r08       Slack at FF, r08, min / median
+==============================  ============  ============  =================================
+Macro inputs                    43            46            26.4 / 63.5 ps
+Scan shift (SI pins)            3,025         3,697         12.4 / 27.4 ps
+Functional, from input ports    3,953         604           24.5 / 44.8 ps
+Functional, to output ports     13            0
+Functional, register to reg.    51            62            23.0 / 42.7 ps
+==============================  ============  ============  =================================
+
+The rows on ``ld_data`` and ``mu_res_data`` enter skid registers whose enables come from ``ld_valid`` and
+``mu_res_valid``. Their minimum input delay of 0 from the mean arrival needs some 30 ps of hold delay at FF. Hold
+repair put it on the register's D pin, which the enable path shares, and in run r07 three buffers there cost the worst
+setup path (``ld_valid`` into the load skid) 85 ps at SS. A hold delay cell (``HB4xp67``) behind each of the 1,024
+data port buffers now holds the data alone. The class fell from 3,953 buffers to 604, the block from 7,085 hold
+buffers to 4,409, and the worst setup path in the flow's timing went from +8.5 to +35.0 ps on the same flow otherwise,
+with no change to the hold margin of 10 ps.
+
+The macro inputs need little. The macros' clock arrives a median 8.7 ps after the launching registers at FF, so an
+earlier macro clock could save at most these 46 buffers. The scan shift class has a cause in the layout that we have
+not fixed yet. The chains are stitched by location after global placement, before the tree exists, so neighbours on a
+chain often hang on different leaves. None of the 2,392 links with hold buffers in run r08 has both flops on one leaf,
+and their clock paths part a median 127.6 ps before the capture flop, against 22.0 ps for the links without buffers.
+Stitching each stripe again after the tree, in the order of its leaves, would remove most of this class (up to about
+3,000 buffers by that count), with the hold margin unchanged; it was not run. Every endpoint with a hold buffer ends
+well above the 10 ps margin (a median of 25 to 47 ps in run r07), because each repair round pads what the previous
+one left.
 
 Timing budgets
 --------------
