@@ -5,27 +5,31 @@
 # repair, so that the port's load is one small cell. Clock inputs are left to the tree, and the scan inputs, which
 # only the scan chains read, to the shift constraints.
 
-set port_buffer_cell BUFx3_ASAP7_75t_L
-set port_buffer_count 0
-set block [ord::get_db_block]
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT"} continue
-  set name [$bterm getName]
-  if {$name in {clk pclk} || [string match {scan_in*} $name]} continue
-  set net [$bterm getNet]
-  if {$net eq "NULL"} continue
-  set loads [$net getITerms]
-  if {[llength $loads] == 0} continue
-  if {[llength $loads] == 1} {
-    set master [[[lindex $loads 0] getInst] getMaster]
-    if {[regexp {^(BUF|INV|HB)} [$master getName]]} continue
+set ::port_buffer_count 0
+proc buffer_input_ports {} {
+  set block [ord::get_db_block]
+  set buffered 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set name [$bterm getName]
+    if {$name in {clk pclk} || [string match {scan_in*} $name]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} continue
+    if {[llength $loads] == 1} {
+      set master [[[lindex $loads 0] getInst] getMaster]
+      if {[regexp {^(BUF|INV|HB)} [$master getName]]} continue
+    }
+    incr ::port_buffer_count
+    incr buffered
+    insert_buffer -net [$net getName] -buffer_cell BUFx3_ASAP7_75t_L \
+      -buffer_name port_buf_$::port_buffer_count -net_name port_net_$::port_buffer_count
+    puts "Port buffers: $name had [llength $loads] loads without a buffer"
   }
-  incr port_buffer_count
-  insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell \
-    -buffer_name port_buf_$port_buffer_count -net_name port_net_$port_buffer_count
-  puts "Port buffers: $name had [llength $loads] loads without a buffer"
+  puts "Port buffers: $buffered inputs buffered"
 }
-puts "Port buffers: $port_buffer_count inputs buffered"
+buffer_input_ports
 
 # Hold delay on the row data inputs
 # Rows on ld_data and mu_res_data are taken into skid registers whose enables come from ld_valid and mu_res_valid.
@@ -34,6 +38,7 @@ puts "Port buffers: $port_buffer_count inputs buffered"
 # A delay cell behind each data port's buffer holds the data alone.
 set hold_delay_cell HB4xp67_ASAP7_75t_R
 set hold_delay_count 0
+set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {![string match {ld_data\[*} $name] && ![string match {mu_res_data\[*} $name]} continue
