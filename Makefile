@@ -67,7 +67,7 @@ define stage
 	else \
 	  rm -f $(STAMPS)/$(1); \
 	  start=$$(date +%s); \
-	  $(4); \
+	  { $(4); } || exit 1; \
 	  echo "$(1): $$(( $$(date +%s) - start )) s"; \
 	  echo $$hash > $(STAMPS)/$(1); \
 	fi
