@@ -52,7 +52,7 @@ FLOW_LOGS := $(BUILD_DIR)/logs/asap7/mxiq/base
 FLOW_REPORTS := $(BUILD_DIR)/reports/asap7/mxiq/base
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/fences.tcl flow/collar_fence.tcl flow/reset_sync.tcl flow/place_repair.tcl flow/port_buffers.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/export_def.tcl
-CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl flow/shift_hold.tcl constraints/shift.sdc
+CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/shift_hold.tcl constraints/shift.sdc
 ORFS = cd $(BUILD_DIR) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(BUILD_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) \
   $(FLOW_TOOL_VARS)

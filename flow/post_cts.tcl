@@ -125,6 +125,13 @@ foreach inst [$block getInsts] {
   puts "Clock tree: [$inst getName] clocked from [$parent getName]"
 }
 
+# Scan chains in the order of the tree, ahead of hold repair
+if {$::env(SCAN_RESTITCH)} {
+  source [file join [file dirname [info script]] scan_restitch.tcl]
+  estimate_parasitics -placement
+  repair_design
+}
+
 # Port budgets and repair
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
