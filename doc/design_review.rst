@@ -97,9 +97,9 @@ whole sign-off of flow commit 03394fc from ``make signoff``, which ends in SIGNO
    * - DR-13
      - minor
      - A clock trunk fed from its west end reaches the east channel columns about 200 ps after the west ones, against a 56 ps window for port registers.
-     - The tree builder's tree is the structure. It takes the clock along the middle band to a first branch 16 um from the centre of the core, and registers west and east of the centre line arrive within 1.4 ps of each other on average. A root buffer placed at the centre by hand, with the tree builder below it, made the latency 414 to 441 ps against 391 to 408 ps on the same placement, and the worst setup paths start at ports, whose clock OCV falls only with the latency.
+     - The tree builder's tree is the structure. Its first two levels take the clock from the pin to the centre of the middle band, and registers west and east of the centre line arrive within 3.7 ps of each other on average. A root buffer placed at the centre by hand, with the tree builder below it, made the latency 414 to 441 ps against 391 to 408 ps on the same placement, and 19 of the 20 worst setup paths start at ports, whose clock OCV falls only with the latency.
      - ``make clock-structure`` (root, first levels, wire to the first branch, insertion delay by band and macro row at SS and FF, clock OCV of the worst paths); sign-off ``clocks``; ``make clock-skew``
-     - r08 (first branch at (166.4, 116.0) um, 107.9 ps from the pin at SS; all registers 344.9 to 389.0 ps at SS, west and east means 358.6 and 357.2 ps; the centre root was the slower tree)
+     - r08 (second level at (161.1, 124.3) and (164.9, 124.6) um, 105 ps from the pin at SS; all registers 323.4 to 370.0 ps at SS, west and east means 346.5 and 342.8 ps; the centre root was the slower tree)
    * - DR-14
      - minor
      - The sequencer-to-macro-address path is about 530 ps, not 320 ps. It still passes.

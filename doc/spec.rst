@@ -21,7 +21,7 @@ Bank                                two ``fakeram7_64x256`` (bits 255:0 and 511:
 Queue payload                       two ``fakeregfile_32x46``, 92 bits per entry
 Issue queue and rename log          32 entries each
 Branch tags and checkpoints         16
-Standard cells                      68,174 synthesized, 92,737 routed (run r08, flow commit 6aa691a)
+Standard cells                      68,174 synthesized, 93,196 routed (run r08, flow commit 7044e4e)
 Core                                356.400 x 224.640 um
 Die                                 360.720 x 228.960 um
 ==================================  ============================================================
@@ -31,8 +31,8 @@ The bank count moves the size most. We synthesized RTL commit bc44c57 flat at 6,
 reference model runs the sustained kernel at 79% of the row rate with 6 banks and at 97% with 7 (see
 `Sustained kernel`_), so ``NUM_BANKS`` stays at 8. Synthesis keeps the two collar modules apart for placement (see
 `Memory test`_), which brings the 8-bank netlist to 68,174 cells, 15,902 of them registers. Layout then adds
-28,641 cells, 1,178 of them spare cells, and removes 4,060 synthesized ones in repair (`Cells added in layout`_). The
-block of run r08 (flow commit 6aa691a) holds 92,737 standard cells, not counting fill and tap cells. The plan
+29,289 cells, 1,178 of them spare cells, and removes 4,249 synthesized ones in repair (`Cells added in layout`_). The
+block of run r08 (flow commit 7044e4e) holds 93,196 standard cells, not counting fill and tap cells. The plan
 expected about 6,000 cells from layout; the measured figure is nearly five times that.
 
 Units
@@ -374,19 +374,19 @@ Item                                               Planned         Measured, run
 =================================================  ==============  ===========================
 16 bank macros, 33.25 x 46.8 um each               24,898 um2      24,898 um2
 2 payload macros, 6.08 x 16.8 um each              204 um2         204 um2
-Standard cells with scan, plus 12% for layout      12,917 um2      13,915 um2, 20.7% more
+Standard cells with scan, plus 12% for layout      12,917 um2      13,988 um2, 21.3% more
                                                                    than the scan netlist
 Tap and end cells                                  not counted     220 um2
-Total                                              38,019 um2      39,237 um2
-Core at 48%                                        79,206 um2      80,062 um2 at 49.0%
+Total                                              38,019 um2      39,310 um2
+Core at 48%                                        79,206 um2      80,062 um2 at 49.1%
 =================================================  ==============  ===========================
 
 A 1.6:1 rectangle of 79,206 um2 is sqrt(79,206 x 1.6) = 356.0 um wide. The width is rounded up to 356.400 um, a
 multiple of the 0.432 um grid that placement sites and M5 tracks share, and the height, 356.4 / 1.6 = 222.75 um, is
 rounded up to 224.640 um on the 2.16 um grid of rows and M4 tracks. With a 2.16 um margin on each side the die is
-360.720 x 228.960 um. After routing, cells and macros fill 49.0% of the core, because layout added 20.7% to the
+360.720 x 228.960 um. After routing, cells and macros fill 49.1% of the core, because layout added 21.3% to the
 scan netlist's 11,533 um2 of cells, not the 12% that was allowed, and the spare cells take 143.5 um2 of that. The
-frozen outline leaves the block 1 point over the target after routing, and 47.8% after placement.
+frozen outline leaves the block 1.1 points over the target after routing, and at 47.8% after placement.
 
 The macros sit in two rows of eight. Low halves (bits 255:0) of every bank are in the west half and high halves in the
 east half, so no bit crosses the die from side to side. Within each half the macros face in pairs across a channel,
@@ -422,8 +422,8 @@ Global routing of flow commit aab4334 leaves 158 tracks over the derated capacit
 cells inside each macro's pin edge, where M6 is the only free horizontal layer. The router clears them and finishes
 with no violation. Before the collar fences the count was 556 (run r03). In run r07 (flow commit 03394fc), with the
 payload macros' own M6 straps, the count is 166, 112 of them on M6 and 39 on M7, and the router again finishes with
-no violation. With the spare cells and the hold delay cells of run r08 it is 188, 146 of them on M6, again with no
-violation after routing.
+no violation. With the spare cells and the hold delay cells it is 176 in run r08, again with no violation after
+routing.
 
 Spare cells
 ~~~~~~~~~~~
@@ -451,7 +451,7 @@ Cell                   Count    Use in a fix
 
 The gates are mostly two-input cells, because a late fix usually adds or drops one condition, and the flops are a
 third of the area, because a fix that needs a new state bit or a retimed stage has nowhere else to find one. All
-1,178 cells take 143.5 um2, 1.04% of the other 13,772 um2 of cells. Their inputs, and the flops' data pins, are tied
+1,178 cells take 143.5 um2, 1.04% of the other 13,845 um2 of cells in run r08. Their inputs, and the flops' data pins, are tied
 low through the group's tie cells, and their outputs are left open. The gates and ties are kept from repair. The
 flops are taken off the clock before the tree is built and joined afterwards to the leaf nearest to them, as the
 macros are, and they are on the scan chains, so they are shifted like every other flop and stay scanned once a fix
@@ -520,34 +520,36 @@ Clock tree
 The clock enters at the middle of the west edge. The tree builder makes a tree of BUFx12-class buffers (``BUFx16f`` at
 the root, then ``BUFx12f``, ``BUFx8`` and ``BUFx4``) under a skew bound of 40 ps, which keeps the port registers well
 inside the 56 ps (5% of the period) allowed around the mean clock arrival. ``make clock-structure`` reports the tree
-of a routed build at SS and FF. In run r08 the root buffer stands beside the pin at (2.9, 120.6) um, one ``BUFx12f``
-at (99.1, 115.7) carries the clock on along the middle band, and the first branch is a ``BUFx16f`` at (166.4, 116.0),
-16 um from the centre of the core, which feeds all 16,074 sinks through three children. The wire from the pin to that
-branch is 174.9 um routed (167.2 um Manhattan, 160.8 um of it on M6), and the clock leaves the branch 107.9 ps after
-the pin at SS. Nominal insertion delay, midway between the early and late arrival, in ps:
+of a routed build at SS and FF. In run r08 the root buffer stands beside the pin at (2.9, 120.6) um, and the first
+branch is a ``BUFx12f`` at (70.0, 118.4) um, 76.6 um of wire from the pin (73.4 um Manhattan, 66.0 um of it on M6),
+which the clock leaves 65.5 ps after the pin at SS. Both of its children stand at the centre of the middle band, at
+(161.1, 124.3) and (164.9, 124.6) um, 104.5 and 106.5 ps from the pin, and the tree spreads out from there. Nominal
+insertion delay, midway between the early and late arrival, in ps:
 
 =========================  ========  ======================  ======================
 Sinks                      Count     SS min / mean / max     FF min / mean / max
 =========================  ========  ======================  ======================
-South band                 3,907     348.4 / 356.3 / 389.0   208.0 / 216.3 / 233.9
-South macro row channels   133       352.4 / 372.1 / 386.6   214.9 / 227.1 / 234.9
-Middle band                4,622     345.9 / 362.6 / 379.7   207.5 / 220.6 / 235.6
-North macro row channels   177       353.6 / 366.8 / 379.2   214.9 / 224.0 / 232.0
-North band                 7,123     344.9 / 355.2 / 379.2   205.6 / 214.5 / 229.5
-Macro clock pins           20        355.6 / 371.1 / 388.2   214.7 / 226.3 / 235.6
-All registers              15,962    344.9 / 357.9 / 389.0   205.6 / 216.9 / 235.6
+South band                 3,907     328.5 / 344.6 / 370.0   203.0 / 212.7 / 230.4
+South macro row channels   133       331.2 / 353.0 / 367.7   204.3 / 218.2 / 229.1
+Middle band                4,622     323.4 / 349.1 / 366.1   203.9 / 215.6 / 229.9
+North macro row channels   177       341.5 / 351.3 / 360.9   207.8 / 219.3 / 227.7
+North band                 7,123     328.0 / 341.5 / 360.1   201.7 / 210.3 / 227.8
+Macro clock pins           20        336.6 / 356.6 / 366.9   212.4 / 220.4 / 227.8
+All registers              15,962    323.4 / 344.7 / 370.0   201.7 / 212.6 / 230.4
 =========================  ========  ======================  ======================
 
-The registers west and east of the centre line arrive at 358.6 and 357.2 ps on average at SS, so the east channel
+The registers west and east of the centre line arrive at 346.5 and 342.8 ps on average at SS, so the east channel
 columns are not late (Design review, DR-13). The plan asked for the clock to be taken to the centre of the middle band
-and distributed from there. The tree builder's tree already does that before it branches, and a root buffer placed
-at the centre by hand, with the tree builder working below it from the same placement, made the tree slower: 414 to
-441 ps of latency against 391 to 408 ps, by the tree builder's own report (run r08, experiment). The 20 worst setup
-paths of run r08 all start at input ports (``st_ready``, ``ld_valid``, ``disp_valid``), which launch at their
-external delay from the mean arrival and share no clock path with their capture register, so their clock OCV (24 to
-32 ps, 29 ps on average) falls only with the insertion delay. A centre root lowers neither, so the tree builder's tree
-is the structure of the block. Its latency varies with the placement by some tens of picoseconds (332.6 ps on average
-at SS in run r07, 357.9 ps in run r08), and the port budgets follow it, since they count from the mean arrival.
+and distributed from there, and the tree builder's tree does that in its first two levels. A root buffer placed at the
+centre by hand, with the tree builder working below it from the same placement, made the tree slower: 414 to 441 ps of
+latency against 391 to 408 ps, by the tree builder's own report on the placement of flow commit 6aa691a. Of the 20
+worst setup paths of run r08, 19 start at input ports (``ld_valid``, ``st_ready``, ``disp_valid``), which launch at
+their external delay from the mean arrival and share no clock path with their capture register, so their clock OCV
+(27 to 30 ps) falls only with the insertion delay. The worst (+44.1 ps in the flow's timing) runs from rename's result
+tag to the free list and shares the clock down to the third level (139.9 ps), which gives back 21.1 ps of OCV. A centre
+root would lower neither, so the tree builder's tree is the structure of the block. Its latency moves with the
+placement by some tens of picoseconds (332.6 ps on average at SS in run r07, 344.7 ps in run r08), and the port budgets
+follow it, since they count from the mean arrival.
 
 The macros' clock pins are taken off the clock before the tree is built, so that the builder does not make them a
 tree of their own. Afterwards each of the 20 macro clock pins (one on each bank macro, two on each payload macro) is
@@ -556,8 +558,8 @@ collar fence. A macro clock pin loads as much as fifty registers. Hung on the le
 and its registers late, and hold repair padded every path into them (14,783 hold buffers, 7,294 with the copies).
 
 The 152 spare flops are taken off the clock in the same way and hung afterwards on the leaf whose nearest register
-lies closest to them. With them in the tree its latency was 391 to 408 ps, and without them 380 to 400 ps, on the same
-placement.
+lies closest to them. On the placement of flow commit e2beb59 the tree's latency was 391 to 408 ps with them in it
+and 380 to 400 ps without them.
 
 The core reset synchronizer sits in a small fence beside ``rst_n`` at the end of a branch, where the leaf comes about
 80 ps after the mean arrival. Its flops launch the reset gating of every output valid and ready, so they are clocked
@@ -574,17 +576,17 @@ ports:
 =========================  ==================  ==================
 Step                       Run r07             Run r08
 =========================  ==================  ==================
-Port buffers               2,753               2,745
+Port buffers               2,753               2,744
 Hold delay at data ports   none                1,022
-Design repair              11,056              10,591
-Setup repair               5,177               5,985
-Clock tree                 3,117               2,597
-Hold repair                7,085               4,409
+Design repair              11,056              9,970
+Setup repair               5,177               6,732
+Clock tree                 3,117               2,724
+Hold repair                7,085               4,806
 Spare cells                none                1,178
-Tie and scan-out cells     114                 114
+Tie and scan-out cells     114                 113
 Post-route repair          0                   0
-Synthesized cells kept     63,555              64,096
-Placed cells               92,857              92,737
+Synthesized cells kept     63,555              63,907
+Placed cells               92,857              93,196
 =========================  ==================  ==================
 
 Hold buffers by endpoint class, with the hold slack at their endpoints at FF in the ``func`` mode:
@@ -592,30 +594,32 @@ Hold buffers by endpoint class, with the hold slack at their endpoints at FF in 
 ==============================  ============  ============  =================================
 Endpoints                       Run r07       Run r08       Slack at FF, r08, min / median
 ==============================  ============  ============  =================================
-Macro inputs                    43            46            26.4 / 63.5 ps
-Scan shift (SI pins)            3,025         3,697         12.4 / 27.4 ps
-Functional, from input ports    3,953         604           24.5 / 44.8 ps
-Functional, to output ports     13            0
-Functional, register to reg.    51            62            23.0 / 42.7 ps
+Macro inputs                    43            28            30.7 / 53.9 ps
+Scan shift (SI pins)            3,025         4,105         12.3 / 29.7 ps
+Functional, from input ports    3,953         571           20.2 / 42.3 ps
+Functional, to output ports     13            47            42.7 / 45.2 ps
+Functional, register to reg.    51            55            21.5 / 46.7 ps
 ==============================  ============  ============  =================================
 
 The rows on ``ld_data`` and ``mu_res_data`` enter skid registers whose enables come from ``ld_valid`` and
 ``mu_res_valid``. Their minimum input delay of 0 from the mean arrival needs some 30 ps of hold delay at FF. Hold
 repair put it on the register's D pin, which the enable path shares, and in run r07 three buffers there cost the worst
 setup path (``ld_valid`` into the load skid) 85 ps at SS. A hold delay cell (``HB4xp67``) behind each of the 1,024
-data port buffers now holds the data alone. The class fell from 3,953 buffers to 604, the block from 7,085 hold
-buffers to 4,409, and the worst setup path in the flow's timing went from +8.5 to +35.0 ps on the same flow otherwise,
-with no change to the hold margin of 10 ps.
+data port buffers now holds the data alone, with no change to the hold margin of 10 ps. The class fell from 3,953
+buffers to 571. On the same flow otherwise the worst setup in the flow's timing went from +8.5 to +35.0 ps with the
+delay cells (flow commit 6aa691a), and run r08 reads +44.1 ps.
 
-The macro inputs need little. The macros' clock arrives a median 8.7 ps after the launching registers at FF, so an
-earlier macro clock could save at most these 46 buffers. The scan shift class has a cause in the layout that we have
-not fixed yet. The chains are stitched by location after global placement, before the tree exists, so neighbours on a
-chain often hang on different leaves. None of the 2,392 links with hold buffers in run r08 has both flops on one leaf,
-and their clock paths part a median 127.6 ps before the capture flop, against 22.0 ps for the links without buffers.
-Stitching each stripe again after the tree, in the order of its leaves, would remove most of this class (up to about
-3,000 buffers by that count), with the hold margin unchanged; it was not run. Every endpoint with a hold buffer ends
-well above the 10 ps margin (a median of 25 to 47 ps in run r07), because each repair round pads what the previous
-one left.
+The macro inputs need little. The macros' clock arrives a median 6.2 ps after the launching registers at FF, so an
+earlier macro clock could save at most these 28 buffers. The scan shift class has a cause in the layout that the
+signed-off flow does not fix yet. The chains are stitched by location after global placement, before the tree exists,
+so neighbours on a chain often hang on different leaves. Of the 2,390 links with hold buffers in run r08, one has both
+flops on one leaf, and their clock paths part a median 130.0 ps before the capture flop, against 22.7 ps for the links
+without buffers. ``flow/scan_restitch.tcl`` stitches each chain again after the tree, in the order of the clock
+paths, keeping its flops, ports and stripe. On the placement of run r08 it took the hold buffers from 4,806 to 1,484,
+every chain still shifted in ``make check-scan``, and the wire grew 2%, but the routed block read +24.9 ps of setup at
+SS against +44.1 ps (run r08x). Until that loss is understood the switch (``SCAN_RESTITCH``) stays off. Every endpoint
+with a hold buffer ends well above the 10 ps margin (a median of 30 to 54 ps), because each repair round pads what the
+previous one left.
 
 Timing budgets
 --------------
