@@ -617,7 +617,10 @@ flops on one leaf, and their clock paths part a median 130.0 ps before the captu
 without buffers. ``flow/scan_restitch.tcl`` stitches each chain again after the tree, in the order of the clock
 paths, keeping its flops, ports and stripe. On the placement of run r08 it took the hold buffers from 4,806 to 1,484,
 every chain still shifted in ``make check-scan``, and the wire grew 2%, but the routed block read +24.9 ps of setup at
-SS against +44.1 ps (run r08x). Until that loss is understood the switch (``SCAN_RESTITCH``) stays off. Every endpoint
+SS against +44.1 ps (run r08x). The clock was within 1.1 ps of run r08's. The loss came from hold repair, which this
+time put a buffer (42 ps at SS) between ``ld_valid`` and its port buffer, on the path of the worst setup endpoints, for
+a short path to another of its loads. Until the valid inputs' hold is met apart from their long paths, the switch
+(``SCAN_RESTITCH``) stays off. Every endpoint
 with a hold buffer ends well above the 10 ps margin (a median of 30 to 54 ps), because each repair round pads what the
 previous one left.
 

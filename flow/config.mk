@@ -65,8 +65,8 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 # Scan chains stitched again after the tree, in the order of its leaves, ahead of hold repair (flow/scan_restitch.tcl).
-# Off: in run r08x it took the hold buffers from 4,806 to 1,484 but the routed block read 19 ps less setup at SS,
-# and the cause of that is not known yet.
+# Off: in run r08x it took the hold buffers from 4,806 to 1,484, but hold repair then put a buffer between ld_valid and
+# its port buffer, and the routed block read 19 ps less setup at SS.
 export SCAN_RESTITCH = 0
 
 # Routing
