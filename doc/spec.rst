@@ -618,9 +618,9 @@ without buffers. ``flow/scan_restitch.tcl`` stitches each chain again after the 
 paths, keeping its flops, ports and stripe. On the placement of run r08 it took the hold buffers from 4,806 to 1,484,
 every chain still shifted in ``make check-scan``, and the wire grew 2%, but the routed block read +24.9 ps of setup at
 SS against +44.1 ps (run r08x). The clock was within 1.1 ps of run r08's. The loss came from hold repair, which this
-time put a buffer (42 ps at SS) between ``ld_valid`` and its port buffer, on the path of the worst setup endpoints, for
-a short path to another of its loads. Until the valid inputs' hold is met apart from their long paths, the switch
-(``SCAN_RESTITCH``) stays off. Every endpoint
+time put a buffer (42 ps at SS) between ``ld_valid`` and its port buffer, on the path of the worst setup endpoints.
+Which hold path it was put there for was not traced. Until the valid inputs' hold is met apart from their long paths,
+the switch (``SCAN_RESTITCH``) stays off. Every endpoint
 with a hold buffer ends well above the 10 ps margin (a median of 30 to 54 ps), because each repair round pads what the
 previous one left.
 
