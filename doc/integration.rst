@@ -81,9 +81,9 @@ applied to the routed layout and its parasitics, with every value resolved: thei
 ``-reference_pin``, the clock pin of the register nearest the mean clock arrival at SS. ``make handoff`` reads each one
 back alone on the layout and fails when its worst setup, its worst hold or the slack at any port or macro input lies
 more than 1 ps from what the project's constraints give at SS. At FF the project's constraints pick the reference
-register afresh, so the same files read a few picoseconds away there (up to 16.5 ps at single ports in run r08), which
-the package states. ``make clock-skew`` reports the insertion delay of every register and macro clock pin at both
-corners, and ``make clock-structure`` the tree itself.
+register afresh, so the same files read a little differently there: worst setup and hold within 1.2 ps, and up to
+21.4 ps at single ports in run r08. ``make clock-skew`` reports the insertion delay of every register and macro clock
+pin at both corners, and ``make clock-structure`` the tree itself.
 
 The bump sites that the drop analysis feeds from (``make bumps``) and the layout pictures (``make picture-final``,
 ``make picture-units``, ``make picture-channel``) come from the same build.
