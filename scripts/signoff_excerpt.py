@@ -1,0 +1,54 @@
+#!/usr/bin/env python3
+"""Excerpt of a sign-off run for runs/: the check lines and verdict of its log, and selected items of report.json."""
+
+import argparse
+import json
+import re
+import sys
+
+SELECTED = {
+    "slack": ("setup/", "hold/"),
+    "ir": None,
+    "electrical": ["port_buffers"],
+    "clocks": ["port_skew/func/SS/clk", "port_skew/func/FF/clk", "slew/func/TT"],
+    "goals": None,
+    "drc": None,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("log", help="log of the make call")
+    parser.add_argument("report", help="report.json of the sign-off run")
+    parser.add_argument("--title", required=True, help="first line of the excerpt")
+    args = parser.parse_args()
+
+    lines = open(args.log).read().splitlines()
+    checks = [line for line in lines if re.match(r"^(PASS|FAIL|N/A|OPEN)  ", line)]
+    verdicts = [line for line in lines if line.startswith("SIGNOFF ")]
+    own = [line for line in lines if re.match(r"^(PASS|FAIL) [a-z-]+( |$)", line) or line.startswith("own checks:")]
+    if not checks or len(verdicts) != 1:
+        sys.exit("signoff_excerpt: the log has no check lines or not exactly one verdict")
+    report = json.load(open(args.report))
+
+    print(args.title)
+    print("Written by scripts/signoff_excerpt.py from the log of the make call and report.json; notes are left out.")
+    print()
+    print("\n".join(checks))
+    print(verdicts[0])
+    print()
+    print("Selected items of report.json:")
+    for check, names in SELECTED.items():
+        if check not in report["checks"]:
+            sys.exit(f"signoff_excerpt: report.json has no check {check}")
+        for item in report["checks"][check]["items"]:
+            name = item["name"]
+            if names is None or name in names or (isinstance(names, tuple) and name.startswith(names)):
+                print(f"{check:<10} {item['name']:<24} {item['status']:<5} {item['text'][:110]}")
+    print()
+    print("Own checks of the same call:")
+    print("\n".join(own))
+
+
+if __name__ == "__main__":
+    main()
