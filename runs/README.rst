@@ -7,7 +7,7 @@ tracks over the derated capacity. Area is the core. The records beside this page
 the fix of each run.
 
 ``signoff.csv`` is written by the sign-off command itself (``signoff run ... --record``, which ``make signoff``
-passes); it holds the main figures of run r07, and the sign-off check ``record`` holds later runs to within 2% of
+passes); it holds the main figures of run r08, and the sign-off check ``record`` holds later runs to within 2% of
 them. The ``*_signoff.txt`` files are excerpts of the sign-off logs of the runs they name.
 
 .. list-table::
@@ -92,4 +92,24 @@ them. The ``*_signoff.txt`` files are excerpts of the sign-off logs of the runs 
      - 166
      - 0 router, 0 deck
      - 92,857 placed
+     - 80,061
+   * - `r08 <r08_release_candidate.rst>`_
+     - bc44c57, 7044e4e
+     - ``make signoff`` from an empty build with spare cells and the hold delay at the data ports: whole sign-off (PASS), own checks
+     - +49.5 (sign-off)
+     - 0
+     - +27.5 / +9.9 (sign-off)
+     - 176
+     - 0 router, 0 deck
+     - 93,196 placed
+     - 80,061
+   * - r08x (in the r08 record)
+     - bc44c57, 0f246b2 with ``SCAN_RESTITCH = 1``
+     - GDS, scan chains stitched again after the tree
+     - +24.9
+     - 0
+     - +32.9 / +10.6
+     - 209
+     - not run
+     - 4,806 to 1,484 hold buffers
      - 80,061
