@@ -2,8 +2,8 @@ Wolin-MXIQ integration notes
 ============================
 
 ``mxiq`` is one flat ASAP7 block, placed beside the matrix unit of each of the chip's eight big cores. Its die is
-360.720 x 228.960 um with a core of 356.400 x 224.640 um, and the signed-off layout (run r07, flow commit 03394fc)
-contains 18 macros and 92,857 standard cells. Signals use M1 to M7, and M8 and M9 carry power only. What the ports do is specified in the interface
+360.720 x 228.960 um with a core of 356.400 x 224.640 um, and the signed-off layout (run r08, flow commit 7044e4e)
+contains 18 macros and 93,196 standard cells, 1,178 of them spare cells. Signals use M1 to M7, and M8 and M9 carry power only. What the ports do is specified in the interface
 document (Wolin-MXIQ interface), and the block's sizes and derivations in the block specification.
 
 Ports by edge
@@ -35,8 +35,8 @@ Clocks and resets
 -----------------
 
 ``clk`` runs at 1.111 ns (900 MHz) in functional and BIST operation and at 10 ns for scan shift. ``pclk`` runs at 10 ns
-and is asynchronous to ``clk``. On the layout of run r07 the clock reaches the registers 302 to 355 ps after the ``clk``
-pin at SS (mean 333 ps) and the macros 330 to 355 ps, by the block's skew script (``make clock-skew``). In scan test (``test_mode`` 1) the APB flops move onto ``clk`` through the test clock mux, and ``pclk``
+and is asynchronous to ``clk``. On the layout of run r08 the clock reaches the registers 323 to 370 ps after the ``clk``
+pin at SS (mean 345 ps) and the macros 337 to 367 ps, by the block's skew script (``make clock-skew``). In scan test (``test_mode`` 1) the APB flops move onto ``clk`` through the test clock mux, and ``pclk``
 is not used.
 
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are active low, asserted asynchronously and
@@ -104,11 +104,11 @@ Item                                      Figure                      Source
 Active ``fakeram7_64x256``                3 mW                        the specification
 Active ``fakeregfile_32x46``              0.8 mW                      the specification
 All 18 macros active                      49.6 mW                     the specification
-Block, functional case at TT              about 171 mW                flow's drop analysis, run r07
-Block, with the workload's activity       154.9 mW                    sign-off of run r07
-Static drop, functional case              18.0 mV VDD, 17.8 mV VSS    ``make ir-groups``, run r07
-Static drop, worst BIST group             17.7 mV VDD, 17.4 mV VSS    ``make ir-groups``, run r07
-Static drop, sign-off                     10.4 mV VDD, 14.2 mV VSS    sign-off of run r07, macros at their
+Block, functional case at TT              about 170 mW                flow's drop analysis, run r08
+Block, with the workload's activity       154.1 mW                    sign-off of run r08
+Static drop, functional case              17.8 mV VDD, 17.5 mV VSS    ``make ir-groups``, run r08
+Static drop, worst BIST group             17.5 mV VDD, 17.1 mV VSS    ``make ir-groups``, run r08
+Static drop, sign-off                     10.4 mV VDD, 14.2 mV VSS    sign-off of run r08, macros at their
                                                                       Liberty power
 ========================================  ==========================  ==========================================
 
@@ -119,8 +119,8 @@ Scan test
 
 The block has full scan on 16 chains, each from ``scan_in[i]`` to ``scan_out[i]`` on the east edge. The chains are
 stitched by location after placement, so their order changes with every layout, and each layout gets its own scan
-description. On the layout of run r07 they hold 15,896 flops. The even chains have 993 flops and invert the data
-between input and output, and the odd chains have 994 and do not.
+description. On the layout of run r08 they hold 16,048 flops, the 152 spare flops among them, 1,003 on each chain,
+and every chain inverts the data between input and output.
 
 Every scan flop is on a chain, the 136 collar observation flops and the 88 APB flops included. The six flops left off
 are the two stages of each of the three reset synchronizers, which have an asynchronous clear and no scan twin in the
@@ -143,8 +143,9 @@ A test holds ``test_mode`` at 1 throughout. The test clock mux then clocks the A
 synchronizers are bypassed, so ``rst_n`` and ``presetn`` reach their flops as synchronous resets, like any other
 pattern input. A pattern goes as follows:
 
-#. Set ``scan_en`` to 1 and give 994 ``clk`` cycles at 10 ns. This loads every chain and unloads the response of the
-   previous pattern on ``scan_out``. The first bit shifted into a 993-flop chain is padding.
+#. Set ``scan_en`` to 1 and give 1,003 ``clk`` cycles at 10 ns (the longest chain's length). This loads every chain
+   and unloads the response of the previous pattern on ``scan_out``. On a layout whose chains differ in length, the
+   first bits shifted into the shorter chains are padding.
 #. Set ``scan_en`` to 0, apply the pattern's inputs and give one ``clk`` pulse to capture.
 #. Set ``scan_en`` back to 1 for the next load.
 
@@ -163,21 +164,21 @@ for each chain, which starts with its ``chain`` line and lists its flops in shif
 first.
 
 ================  ============================================  ========================================================
-Line              Fields                                        Run r07
+Line              Fields                                        Run r08
 ================  ============================================  ========================================================
 ``block``         Design name                                   ``mxiq``
 ``test_mode``     Port, and its level throughout the test       ``test_mode 1``
 ``scan_enable``   Port, and the level that shifts               ``scan_en 1``
 ``shift_clock``   Port, and the period in ns of the shift       ``clk 10.000``
                   constraints
-``shift_cycles``  Cycles that load the longest chain            ``994``
+``shift_cycles``  Cycles that load the longest chain            ``1003``
 ``clock_mux``     Test clock mux, the clock that it passes in   ``u_clk_mux clk 88``
                   test, and the number of scan flops behind it
 ``reset``         Port, its asserted level, and its             ``rst_n 0 u_rst_core``
                   synchronizer, which is bypassed in test
 ``unchained``     A sequential cell on no chain                 ``u_rst_core.stage1_n$_DFF_PN0_``
 ``chains``        Number of chains                              ``16``
-``chain``         Number, scan input, scan output, length, and  ``0 scan_in[0] scan_out[0] 993 1``
+``chain``         Number, scan input, scan output, length, and  ``0 scan_in[0] scan_out[0] 1003 1``
                   1 if the chain inverts
 ``flop``          Instance, and 1 if it holds the inverse of    ``u_seq.u_store_port.u_buffer.ring[1][341]$_DFFE_PP_ 0``
                   the bit that entered at ``scan_in``
@@ -186,8 +187,8 @@ Line              Fields                                        Run r07
 Instance names are those of the flat netlist (``6_final.v``), without the backslash that Verilog needs to escape
 them. Each scan flop of the kit drives the chain from its inverting output, so the polarity alternates along a chain
 except where an inverter sits between two flops. After a load, the flop at position p (0 next to ``scan_in``) holds the
-bit applied p cycles before the last one, inverted when its polarity is 1. The last flop of chain 1, at position 993,
-holds the first bit shifted in.
+bit applied p cycles before the last one, inverted when its polarity is 1. The last flop of a 1,003-flop chain, at
+position 1,002, holds the first bit shifted in.
 
 The script takes every block line from the design, not from this page. The clock and its period come from the shift
 constraints, and ``test_mode`` is the one input that they hold constant. The ``scan_en`` level follows from tracing
@@ -197,7 +198,7 @@ the reset ports asserted and then released in test mode, and every reader of a s
 constant and follow the ports. When any of this or the chain trace fails, it writes no description.
 
 ``make check-scan`` turns the description into the chain table of the scan shift simulation, so that the simulation
-and the hand-off cannot disagree. The simulation drives the levels that the description gives and shifts 1,058 bits
+and the hand-off cannot disagree. The simulation drives the levels that the description gives and shifts 1,067 bits
 through every chain of the netlist that the description was traced from. It compares ``scan_out`` with each chain's
 length and inversion, and at 65 cycles in which every flop holds a pattern bit it checks that each flop holds the bit
 of its position and polarity. ``make check-scan-fault`` shows that it fails on a netlist with the scan inputs of two
@@ -205,11 +206,11 @@ flops swapped and on a description that lists two flops of a chain in each other
 fails when the constraints leave ``test_mode`` at 0.
 
 =========================  ================================================================================
-Check                      Result on the layout of run r07
+Check                      Result on the layout of run r08
 =========================  ================================================================================
-``scan-description``       16 chains of 993 and 994 flops, 6 flops without scan, 136 of 136 observation
+``scan-description``       16 chains of 1,003 flops, 6 flops without scan, 136 of 136 observation
                            flops and 88 APB flops on chains, all three reset synchronizers bypassed in test
-``check-scan``             Every chain shifts 1,058 bits with its length and inversion, every flop in place
+``check-scan``             Every chain shifts 1,067 bits with its length and inversion, every flop in place
 ``check-scan-fault``       Swapped scan inputs fail chains 3 and 7, the swapped pair of flops fails chain 5
                            alone, and with ``test_mode`` at 0 the 88 APB flops and the reset bypass fail
 =========================  ================================================================================
@@ -287,7 +288,7 @@ cycles. The ``fakeregfile_32x46`` has 32 words and ignores the others.
 .. end scripts/bist_map.py length
 
 The run length is fixed by the design. It depends only on the number of groups, not on ``NUM_BANKS`` or on what the
-macros read, and the testbench reads 1,930 in every run (``bench_bist_cycles`` in sign-off run r07, whose goal is at
+macros read, and the testbench reads 1,930 in every run (``bench_bist_cycles`` in sign-off runs r07 and r08, whose goal is at
 most 4,999, under the specification's 5,000). ``FAIL`` bit ``2b`` is the low macro of bank ``b``
 (``u_trf.g_bank[b].u_bank.u_lo.u_ram.u_macro``, bits 255:0), bit ``2b + 1`` its high macro (``u_hi``), and bits 16
 and 17 the low and high payload macros (``u_iq.u_payload_lo.u_ram.u_macro`` and ``u_payload_hi``). A bit names the
@@ -306,12 +307,13 @@ macro models (``tests/cases/bist_faults.txt``), and ``resets`` covers each reset
 Open items
 ----------
 
-The whole sign-off run r07 (``make signoff`` from an empty build folder, RTL commit bc44c57, flow commit 03394fc)
+The whole sign-off run r08 (``make signoff`` from an empty build folder, RTL commit bc44c57, flow commit 7044e4e)
 ends in SIGNOFF PASS with nothing on the pending list, and every check of the block's own passes on the same layout.
+Release 1.0 has not been made yet.
 What stays open for integration:
 
 * Every power, drop and macro-path timing figure rests on the macros' typical-only views and estimated power.
 * The bump sites (a 36 um checkerboard, 27 a rail) are the block's assumption; the chip's bump map must feed the M9
   straps at these points or closer.
-* Hold inside the block is 8.6 ps at FF. Flat timing at a top can read hold inside a block a few ps worse than the
+* Hold inside the block is 9.9 ps at FF (run r08). Flat timing at a top can read hold inside a block a few ps worse than the
   block alone, so top-level hold should be checked flat.
