@@ -307,8 +307,8 @@ keep that logic within 10 um of both (Design review, BR-4). Keeping them apart c
 68,174). In layout each collar is held in a fence along its macro's pin edge, from the 0.54 um halo out to 9 um, over
 the height of the macro. The payload macros face each other across a channel too narrow for cells, so their fences lie
 above and below the pair. A fence also takes the buffers that repair puts on the macro's inputs and the macro's own
-clock buffer. The worst collar cell of run r07 (flow commit 03394fc) sits 9.26 um from its macro's pins, against the
-limit of 10 um (9.47 um in flow commit aab4334).
+clock buffer. The worst collar cell of run r08 (flow commit 7044e4e) sits 9.30 um from its macro's pins, against the
+limit of 10 um (9.26 um in run r07).
 
 Clocks, resets and modes
 ------------------------
@@ -494,22 +494,22 @@ Sign-off's own analysis takes each macro's power from its Liberty view and the w
 6.0 mW a bank macro and 5.8 mW a payload macro in run r05, so its drop is the more pessimistic figure. The BIST groups are
 then checked on that grid, each with only its own macros on. The cells keep their functional power in every case,
 which is more than a BIST run draws, because the functional logic is held in reset then. The flow's own analysis
-(``make ir-groups``) gives, on the signed-off layout of run r07 (flow commit 03394fc):
+(``make ir-groups``) gives, on the signed-off layout of run r08 (flow commit 7044e4e):
 
 =========  ======  ===========  ==================  ==================
 Case       Macros  Macro power  VDD drop            VSS drop
 =========  ======  ===========  ==================  ==================
-func       18      49.6 mW      18.0 mV (2.58%)     17.8 mV (2.54%)
-group 0    8       19.6 mW      17.7 mV (2.53%)     17.4 mV (2.48%)
-group 1    6       18.0 mW      17.2 mV (2.46%)     16.9 mV (2.41%)
-group 2    4       12.0 mW      17.1 mV (2.44%)     16.8 mV (2.39%)
+func       18      49.6 mW      17.8 mV (2.54%)     17.5 mV (2.49%)
+group 0    8       19.6 mW      17.5 mV (2.50%)     17.1 mV (2.44%)
+group 1    6       18.0 mW      17.0 mV (2.43%)     16.6 mV (2.37%)
+group 2    4       12.0 mW      16.9 mV (2.41%)     16.5 mV (2.35%)
 =========  ======  ===========  ==================  ==================
 
-The worst case leaves 3.0 mV of the 21 mV. Its worst point is a collar cell of the low payload macro, 2 um north
+The worst case leaves 3.2 mV of the 21 mV (3.0 mV in run r07). Its worst point is a collar cell of the low payload macro, 2 um north
 of the macro's top edge, where the core's straps end at the payload grid's halo; the cause has not been traced
 further. On flow commit aab4334, before the payload grid had straps of its own, the same analysis read 16.8 mV
-(2.40%), worst at a bank collar. Sign-off's own analysis on run r07, with the
-macros at their Liberty power, reads 10.4 mV (1.49%) on VDD and 14.2 mV (2.03%) on VSS, both worst at the low
+(2.40%), worst at a bank collar. Sign-off's own analysis on run r08, with the
+macros at their Liberty power, reads 10.4 mV (1.49%) on VDD and 14.2 mV (2.02%) on VSS, both worst at the low
 payload macro (21.5 mV on VSS in run r05, before the payload grid was changed). The macro figures are the specification's estimates and the logic's share
 does not come from the workload's activity, so every figure here is an estimate. On the earlier grid of run r03, with
 the same bump sites, sign-off's IR check found 13.9% on VDD and 16.5% on VSS.
@@ -684,17 +684,20 @@ Mode       Setup, SS (ps)   Hold, SS (ps)  Hold, FF (ps)
 ``shift``  +324.2           +25.9          +7.1
 =========  ===============  =============  =============
 
-Sign-off's own timing of the layout of run r07 (flow commit 03394fc), extracted, with 5% OCV, at every corner:
+Sign-off's own timing of the layout of run r08 (flow commit 7044e4e), extracted, with 5% OCV, at every corner, with
+run r07 (flow commit 03394fc) beside it:
 
-=========  ===============  =============  =============  =============
-Mode       Setup, SS (ps)   Hold, SS (ps)  Hold, TT (ps)  Hold, FF (ps)
-=========  ===============  =============  =============  =============
-``func``   +56.7            +30.2          +16.9          +8.7
-``bist``   +56.7            +30.2          +16.9          +8.7
-``shift``  +3,952           +30.2          +16.9          +8.6
-=========  ===============  =============  =============  =============
+=========  ===============  =============  =============  =============  =================
+Mode       Setup, SS (ps)   Hold, SS (ps)  Hold, TT (ps)  Hold, FF (ps)  r07 setup / hold
+=========  ===============  =============  =============  =============  =================
+``func``   +49.5            +27.5          +17.5          +10.5          +56.7 / +8.7
+``bist``   +49.5            +27.5          +17.5          +10.5          +56.7 / +8.7
+``shift``  +3,980           +27.5          +17.5          +9.9           +3,952 / +8.6
+=========  ===============  =============  =============  =============  =================
 
-The worst setup path runs from ``ld_valid`` into the load skid's head register, whose enable reaches 512 data flops.
+The worst setup path of run r08 runs from ``st_ready`` into the store port's output buffer, and that of run r07 from
+``ld_valid`` into the load skid's head register, whose enable reaches 512 data flops. Both are port paths, whose
+budget counts from the mean clock arrival.
 
 The SLVT share stays at or below 28% of the cells, and LVT is unrestricted. Synthesis and layout use LVT and RVT
 cells only.
