@@ -10,7 +10,8 @@ The Covered by column names testbench runs (``+test=NAME``, described in the tes
 model runs, make targets and sign-off checks. The Status column reads held when the fix is in and its cover passes,
 open when the cover has not passed yet, or names the commit or run that closed the finding. The testbench passes all
 12 runs on RTL commit bc44c57, and layout figures are from flow commit aab4334 unless a run is named. Run r07 is the
-whole sign-off of flow commit 03394fc from ``make signoff``, which ends in SIGNOFF PASS.
+whole sign-off of flow commit 03394fc from ``make signoff``, which ends in SIGNOFF PASS, and run r08 that of the
+release candidate, flow commit 7044e4e, which ends in SIGNOFF PASS too.
 
 .. list-table::
    :header-rows: 1

@@ -5,7 +5,7 @@ Each of the 18 macros of ``mxiq`` sits behind a BIST collar, and one controller 
 March C- at the functional clock. Software starts a run over APB, waits for it to end and reads back a pass flag, one
 failure bit for each macro and the length of the run. The macros are tested in three groups, so that the static IR
 drop of one group stays within the specification's 3%. The figures here are for ``NUM_BANKS`` = 8, the configuration
-that was built and signed off (run r07).
+that was built and signed off (runs r07 and r08).
 
 A run needs both clocks running and ``test_mode`` and ``scan_en`` at 0. It takes the banks and the payload macros
 away from the functional path, so it is made while the block is idle, normally right after reset and before the core
@@ -129,7 +129,7 @@ collar to the functional path before the ports reopen.
 
 The controller has no step that depends on the data read, so every run takes exactly this long, with or without
 failures, and the count does not follow ``NUM_BANKS``. The testbench reads 1,930 in every run (``bench_bist_cycles``
-1,930 in sign-off run r07), against the specification's limit of under 5,000 cycles (the sign-off goal
+1,930 in sign-off runs r07 and r08), against the specification's limit of under 5,000 cycles (the sign-off goal
 ``bench_bist_cycles`` at most 4,999). The start takes about three ``pclk`` cycles to cross, so the testbench sees the
 ports reopen 1,960 or 1,961 ``clk`` cycles after the start write begins.
 
@@ -224,5 +224,5 @@ Testbench run                                              What it checks
 The fault table of the ``bist_fault`` run gives every macro its own sequence of failing runs, so a ``FAIL`` bit that
 is swapped, stuck or read from the wrong macro is caught, and walks a wrong bit over all 256 positions of the bank
 collars' comparators. All three runs pass on the RTL of commit bc44c57 in sign-off's bench check, and on the
-synthesized and routed netlists of run r07 in its gate-level check. A synchronizer that resolves a cycle late, as step
+synthesized and routed netlists of runs r07 and r08 in its gate-level check. A synchronizer that resolves a cycle late, as step
 6 allows for, is not simulated.
