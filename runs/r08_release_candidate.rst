@@ -110,6 +110,14 @@ On the placement of r08 we stitched the chains again after the tree, in the orde
 layout shows 64 ps of hold slack at FF in both the mode and the flow constraints. We did not trace which earlier hold
 path it was inserted for, and the switch stays off.
 
+The flow after r08
+------------------
+
+Flow files changed after flow commit 7044e4e: the scan restitch behind its switch (off), and the make stage that now
+stops on a failed command. ``make gds BUILD=build/verify THREADS=8`` from an empty folder on commit c599fd8 gave the
+same synthesized netlist and the same placed, tree, routed and final databases as r08, byte for byte. The two GDS
+files have the same size and differ in 1,680 bytes, from the library's date record at the start of the file on.
+
 What was not run or checked
 ---------------------------
 
