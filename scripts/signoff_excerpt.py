@@ -15,6 +15,9 @@ SELECTED = {
     "drc": None,
 }
 
+HANDOFF_LINE = (r"^(netlist|abstract|mxiq_(ss|ff)|constraints|sdc (func|bist|shift)|handoff|FAIL |"
+                r"timing model|picture|release):?")
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -26,7 +29,13 @@ def main():
     lines = open(args.log).read().splitlines()
     checks = [line for line in lines if re.match(r"^(PASS|FAIL|N/A|OPEN)  ", line)]
     verdicts = [line for line in lines if line.startswith("SIGNOFF ")]
-    own = [line for line in lines if re.match(r"^(PASS|FAIL) [a-z-]+( |$)", line) or line.startswith("own checks:")]
+    own_end = next((i for i, line in enumerate(lines) if line.startswith("own checks:")), None)
+    if own_end is None:
+        sys.exit("signoff_excerpt: the log has no line 'own checks:'")
+    own = [line for line in lines[:own_end + 1]
+           if re.match(r"^(PASS|FAIL) [a-z-]+( |$)", line) or line.startswith("own checks:")]
+    # A release call goes on to the hand-off package: its read-back lines, and those of its planted faults
+    handoff = [line for line in lines[own_end + 1:] if re.match(HANDOFF_LINE, line)]
     if not checks or len(verdicts) != 1:
         sys.exit("signoff_excerpt: the log has no check lines or not exactly one verdict")
     report = json.load(open(args.report))
@@ -48,6 +57,11 @@ def main():
     print()
     print("Own checks of the same call:")
     print("\n".join(own))
+    if handoff:
+        print()
+        print("Hand-off package of the same call (the FAIL lines come from the planted faults, each followed by its")
+        print("fault target's verdict):")
+        print("\n".join(handoff))
 
 
 if __name__ == "__main__":
