@@ -8,7 +8,8 @@ the fix of each run.
 
 ``signoff.csv`` is written by the sign-off command itself (``signoff run ... --record``, which ``make signoff``
 passes); it holds the main figures of run r08, and the sign-off check ``record`` holds later runs to within 2% of
-them. The ``*_signoff.txt`` files are excerpts of the sign-off logs of the runs they name.
+them; the release run r09 equalled each of them. The ``*_signoff.txt`` files are excerpts of the sign-off logs of
+the runs they name, and ``r09_handoff_manifest.txt`` is the manifest of the release's hand-off package.
 
 .. list-table::
    :header-rows: 1
@@ -96,6 +97,16 @@ them. The ``*_signoff.txt`` files are excerpts of the sign-off logs of the runs 
    * - `r08 <r08_release_candidate.rst>`_
      - bc44c57, 7044e4e
      - ``make signoff`` from an empty build with spare cells and the hold delay at the data ports: whole sign-off (PASS), own checks
+     - +49.5 (sign-off)
+     - 0
+     - +27.5 / +9.9 (sign-off)
+     - 176
+     - 0 router, 0 deck
+     - 93,196 placed
+     - 80,061
+   * - `r09 <r09_release.rst>`_
+     - bc44c57, fa85e98 (release 1.0)
+     - ``make release`` from an empty build: GDS, whole sign-off with ``--release`` (PASS), own checks, hand-off package
      - +49.5 (sign-off)
      - 0
      - +27.5 / +9.9 (sign-off)
