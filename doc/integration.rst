@@ -2,8 +2,9 @@ Wolin-MXIQ integration notes
 ============================
 
 ``mxiq`` is one flat ASAP7 block, placed beside the matrix unit of each of the chip's eight big cores. Its die is
-360.720 x 228.960 um with a core of 356.400 x 224.640 um, and the signed-off layout (run r08, flow commit 7044e4e)
-contains 18 macros and 93,196 standard cells, 1,178 of them spare cells. Signals use M1 to M7, and M8 and M9 carry power only. What the ports do is specified in the interface
+360.720 x 228.960 um with a core of 356.400 x 224.640 um, and the layout of release 1.0 (run r09, release commit fa85e98;
+the layout of run r08, flow commit 7044e4e) contains 18 macros and 93,196 standard cells, 1,178 of them spare cells.
+Signals use M1 to M7, and M8 and M9 carry power only. What the ports do is specified in the interface
 document (Wolin-MXIQ interface), and the block's sizes and derivations in the block specification.
 
 Ports by edge
@@ -35,7 +36,7 @@ Clocks and resets
 -----------------
 
 ``clk`` runs at 1.111 ns (900 MHz) in functional and BIST operation and at 10 ns for scan shift. ``pclk`` runs at 10 ns
-and is asynchronous to ``clk``. On the layout of run r08 the clock reaches the registers 323 to 370 ps after the ``clk``
+and is asynchronous to ``clk``. On the layout of release 1.0 (run r09) the clock reaches the registers 323 to 370 ps after the ``clk``
 pin at SS (mean 345 ps) and the macros 337 to 367 ps, by the block's skew script (``make clock-skew``). In scan test (``test_mode`` 1) the APB flops move onto ``clk`` through the test clock mux, and ``pclk``
 is not used.
 
@@ -82,7 +83,7 @@ applied to the routed layout and its parasitics, with every value resolved: thei
 back alone on the layout and fails when its worst setup, its worst hold or the slack at any port or macro input lies
 more than 1 ps from what the project's constraints give at SS. At FF the project's constraints pick the reference
 register afresh, so the same files read a little differently there: worst setup and hold within 1.2 ps, and up to
-21.4 ps at single ports in run r08. ``make clock-skew`` reports the insertion delay of every register and macro clock
+21.4 ps at single ports in runs r08 and r09. ``make clock-skew`` reports the insertion delay of every register and macro clock
 pin at both corners, and ``make clock-structure`` the tree itself.
 
 The bump sites that the drop analysis feeds from (``make bumps``) and the layout pictures (``make picture-final``,
@@ -104,11 +105,11 @@ Item                                      Figure                      Source
 Active ``fakeram7_64x256``                3 mW                        the specification
 Active ``fakeregfile_32x46``              0.8 mW                      the specification
 All 18 macros active                      49.6 mW                     the specification
-Block, functional case at TT              about 170 mW                flow's drop analysis, run r08
-Block, with the workload's activity       154.1 mW                    sign-off of run r08
-Static drop, functional case              17.8 mV VDD, 17.5 mV VSS    ``make ir-groups``, run r08
-Static drop, worst BIST group             17.5 mV VDD, 17.1 mV VSS    ``make ir-groups``, run r08
-Static drop, sign-off                     10.4 mV VDD, 14.2 mV VSS    sign-off of run r08, macros at their
+Block, functional case at TT              about 170 mW                ``make ir-groups``, run r09
+Block, with the workload's activity       154.1 mW                    sign-off of run r09
+Static drop, functional case              17.8 mV VDD, 17.5 mV VSS    ``make ir-groups``, run r09
+Static drop, worst BIST group             17.5 mV VDD, 17.1 mV VSS    ``make ir-groups``, run r09
+Static drop, sign-off                     10.4 mV VDD, 14.2 mV VSS    sign-off of run r09, macros at their
                                                                       Liberty power
 ========================================  ==========================  ==========================================
 
@@ -119,7 +120,7 @@ Scan test
 
 The block has full scan on 16 chains, each from ``scan_in[i]`` to ``scan_out[i]`` on the east edge. The chains are
 stitched by location after placement, so their order changes with every layout, and each layout gets its own scan
-description. On the layout of run r08 they hold 16,048 flops, the 152 spare flops among them, 1,003 on each chain,
+description. On the layout of release 1.0 (run r09) they hold 16,048 flops, the 152 spare flops among them, 1,003 on each chain,
 and every chain inverts the data between input and output.
 
 Every scan flop is on a chain, the 136 collar observation flops and the 88 APB flops included. The six flops left off
@@ -164,7 +165,7 @@ for each chain, which starts with its ``chain`` line and lists its flops in shif
 first.
 
 ================  ============================================  ========================================================
-Line              Fields                                        Run r08
+Line              Fields                                        Run r09
 ================  ============================================  ========================================================
 ``block``         Design name                                   ``mxiq``
 ``test_mode``     Port, and its level throughout the test       ``test_mode 1``
@@ -206,7 +207,7 @@ flops swapped and on a description that lists two flops of a chain in each other
 fails when the constraints leave ``test_mode`` at 0.
 
 =========================  ================================================================================
-Check                      Result on the layout of run r08
+Check                      Result on the layout of run r09
 =========================  ================================================================================
 ``scan-description``       16 chains of 1,003 flops, 6 flops without scan, 136 of 136 observation
                            flops and 88 APB flops on chains, all three reset synchronizers bypassed in test
@@ -288,8 +289,8 @@ cycles. The ``fakeregfile_32x46`` has 32 words and ignores the others.
 .. end scripts/bist_map.py length
 
 The run length is fixed by the design. It depends only on the number of groups, not on ``NUM_BANKS`` or on what the
-macros read, and the testbench reads 1,930 in every run (``bench_bist_cycles`` in sign-off runs r07 and r08, whose goal is at
-most 4,999, under the specification's 5,000). ``FAIL`` bit ``2b`` is the low macro of bank ``b``
+macros read, and the testbench reads 1,930 in every run (``bench_bist_cycles`` in sign-off runs r07, r08 and r09, whose goal
+is at most 4,999, under the specification's 5,000). ``FAIL`` bit ``2b`` is the low macro of bank ``b``
 (``u_trf.g_bank[b].u_bank.u_lo.u_ram.u_macro``, bits 255:0), bit ``2b + 1`` its high macro (``u_hi``), and bits 16
 and 17 the low and high payload macros (``u_iq.u_payload_lo.u_ram.u_macro`` and ``u_payload_hi``). A bit names the
 failing macro, not the word or bit.
@@ -307,13 +308,14 @@ macro models (``tests/cases/bist_faults.txt``), and ``resets`` covers each reset
 Open items
 ----------
 
-The whole sign-off run r08 (``make signoff`` from an empty build folder, RTL commit bc44c57, flow commit 7044e4e)
-ends in SIGNOFF PASS with nothing on the pending list, and every check of the block's own passes on the same layout.
-Release 1.0 has not been made yet.
+Release 1.0 is made: its release call, run r09 (``make release`` from an empty build folder, RTL commit bc44c57,
+release commit fa85e98), ends in SIGNOFF PASS with ``--release`` and nothing open, every check of the block's own
+passes on the same layout, and the hand-off package that this page describes was written and read back by the same
+call.
 What stays open for integration:
 
 * Every power, drop and macro-path timing figure rests on the macros' typical-only views and estimated power.
 * The bump sites (a 36 um checkerboard, 27 a rail) are the block's assumption; the chip's bump map must feed the M9
   straps at these points or closer.
-* Hold inside the block is 9.9 ps at FF (run r08). Flat timing at a top can read hold inside a block a few ps worse than the
+* Hold inside the block is 9.9 ps at FF (run r09). Flat timing at a top can read hold inside a block a few ps worse than the
   block alone, so top-level hold should be checked flat.
