@@ -21,7 +21,7 @@ Bank                                two ``fakeram7_64x256`` (bits 255:0 and 511:
 Queue payload                       two ``fakeregfile_32x46``, 92 bits per entry
 Issue queue and rename log          32 entries each
 Branch tags and checkpoints         16
-Standard cells                      68,174 synthesized, 93,196 routed (run r08, flow commit 7044e4e)
+Standard cells                      68,174 synthesized, 93,196 routed (release run r09)
 Core                                356.400 x 224.640 um
 Die                                 360.720 x 228.960 um
 ==================================  ============================================================
@@ -684,7 +684,7 @@ Mode       Setup, SS (ps)   Hold, SS (ps)  Hold, FF (ps)
 ``shift``  +324.2           +25.9          +7.1
 =========  ===============  =============  =============
 
-Sign-off's own timing of the layout of run r08 (flow commit 7044e4e), extracted, with 5% OCV, at every corner, with
+Sign-off's own timing of the layout of release 1.0 (run r09, the layout of run r08, flow commit 7044e4e), extracted, with 5% OCV, at every corner, with
 run r07 (flow commit 03394fc) beside it:
 
 =========  ===============  =============  =============  =============  =================
@@ -695,7 +695,7 @@ Mode       Setup, SS (ps)   Hold, SS (ps)  Hold, TT (ps)  Hold, FF (ps)  r07 set
 ``shift``  +3,980           +27.5          +17.5          +9.9           +3,952 / +8.6
 =========  ===============  =============  =============  =============  =================
 
-The worst setup path of run r08 runs from ``st_ready`` into the store port's output buffer, and that of run r07 from
+The worst setup path of runs r08 and r09 runs from ``st_ready`` into the store port's output buffer, and that of run r07 from
 ``ld_valid`` into the load skid's head register, whose enable reaches 512 data flops. Both are port paths, whose
 budget counts from the mean clock arrival.
 
@@ -732,3 +732,12 @@ later netlist cannot move the outline. The floorplan script still derives the ou
 beside the frozen one, and it stops with an error when the derived core is more than 2% larger in area, that is, when
 the cells no longer fit at the target utilization. A run with a frozen core of 300.024 x 187.920 um stopped there, as
 it must; the frozen netlist derives 356.400 x 224.640 um, the frozen figures.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit fa85e98 with RTL commit bc44c57. Its release call, run r09, rebuilt the block from an empty
+build folder and ended in SIGNOFF PASS with sign-off's release bars: nothing open, and every main figure equal to
+those recorded by the release candidate, run r08. The synthesized netlist and every database of run r09 carry the
+same checksums as those of run r08, so each figure that this page gives for run r08 is also that of the released
+layout; the sign-off, drop, power, scan and cell figures were measured again in run r09 and came out the same.
