@@ -11,7 +11,11 @@ model runs, make targets and sign-off checks. The Status column reads held when 
 open when the cover has not passed yet, or names the commit or run that closed the finding. The testbench passes all
 12 runs on RTL commit bc44c57, and layout figures are from flow commit aab4334 unless a run is named. Run r07 is the
 whole sign-off of flow commit 03394fc from ``make signoff``, which ends in SIGNOFF PASS, and run r08 that of the
-release candidate, flow commit 7044e4e, which ends in SIGNOFF PASS too.
+release candidate, flow commit 7044e4e, which ends in SIGNOFF PASS too. Run r09 is release 1.0 (commit fa85e98, ``make release``
+from an empty build folder), which ends in SIGNOFF PASS with the release bars on the same layout as r08. In it the
+sign-off checks, the 12 testbench runs of sign-off's bench check and the block's own checks with their planted
+faults passed again; the reference model runs and the make targets that the release call does not make were not run
+again there.
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +104,7 @@ release candidate, flow commit 7044e4e, which ends in SIGNOFF PASS too.
      - A clock trunk fed from its west end reaches the east channel columns about 200 ps after the west ones, against a 56 ps window for port registers.
      - The tree builder's tree is the structure. Its first two levels take the clock from the pin to the centre of the middle band, and registers west and east of the centre line arrive within 3.7 ps of each other on average. A root buffer placed at the centre by hand, with the tree builder below it, made the latency 414 to 441 ps against 391 to 408 ps on the same placement, and 19 of the 20 worst setup paths start at ports, whose clock OCV falls only with the latency.
      - ``make clock-structure`` (root, first levels, wire to the first branch, insertion delay by band and macro row at SS and FF, clock OCV of the worst paths); sign-off ``clocks``; ``make clock-skew``
-     - r08 (second level at (161.1, 124.3) and (164.9, 124.6) um, 105 ps from the pin at SS; all registers 323.4 to 370.0 ps at SS, west and east means 346.5 and 342.8 ps; the centre root was the slower tree)
+     - r08 (second level at (161.1, 124.3) and (164.9, 124.6) um, 105 ps from the pin at SS; all registers 323.4 to 370.0 ps at SS, west and east means 346.5 and 342.8 ps; the centre root was the slower tree); the same in release run r09's ``make clock-structure``
    * - DR-14
      - minor
      - The sequencer-to-macro-address path is about 530 ps, not 320 ps. It still passes.
