@@ -8,6 +8,7 @@ include clock.mk
 include pictures.mk
 include cells.mk
 include release.mk
+include eco.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
