@@ -114,6 +114,16 @@ the runs they name, and ``r09_handoff_manifest.txt`` is the manifest of the rele
      - 0 router, 0 deck
      - 93,196 placed
      - 80,061
+   * - `r10 <r10_eco_rehearsal.rst>`_
+     - bc44c57, 51ea795, on the layout of r09
+     - metal-only ECO rehearsal: two spare buffers in front of the two scan inputs with the least hold at FF; sign-off's frozen, equiv, timing and routing checks (not released)
+     - +49.5 (sign-off)
+     - 0
+     - +27.5 / +10.6 (sign-off)
+     - not run
+     - 0 router; deck not run
+     - 93,196 placed, no cell added or moved
+     - 80,061
    * - r08x (in the r08 record)
      - bc44c57, 0f246b2 with ``SCAN_RESTITCH = 1``
      - GDS, scan chains stitched again after the tree
