@@ -460,6 +460,15 @@ uses one. Every cell is named ``spare_<group>_<kind>_<index>``, with groups ``s0
 lower row first, so a fix script finds a group with ``get_cells spare_n3_*``. ``flow/spare_report.tcl`` reports the
 groups and the register farthest from them for a layout.
 
+``make eco`` makes a metal-only change on a routed build from a change list: ``flow/eco_spare.tcl`` takes the
+nearest unused spare of the kind named, moves its input from the tie net to the net of the pin, drives the pin from
+its output, and routes the touched nets again inside an incremental global route; no cell is added or moved. So far
+it splices a buffer or an inverter in front of an input pin, and it refuses clock nets. ``make eco-signoff`` holds the
+result to its start with sign-off's ``frozen`` check (``signoff/mxiq_eco.toml``). In the rehearsal r10 on the
+release layout, two spare buffers put in front of the two scan inputs with the least hold at FF routed with no
+violation in a minute, ``frozen`` found no cell added or moved and no change on M8 and M9, the netlist proved
+equivalent, and the two endpoints' hold at FF rose from about 10 to about 47 ps.
+
 Power grid and IR drop
 ----------------------
 
