@@ -467,7 +467,8 @@ it splices a buffer or an inverter in front of an input pin, and it refuses cloc
 result to its start with sign-off's ``frozen`` check (``signoff/mxiq_eco.toml``). In the rehearsal r10 on the
 release layout, two spare buffers put in front of the two scan inputs with the least hold at FF routed with no
 violation in a minute, ``frozen`` found no cell added or moved and no change on M8 and M9, the netlist proved
-equivalent, and the two endpoints' hold at FF rose from about 10 to about 47 ps.
+equivalent, and the two endpoints' hold at FF rose from about 10 to about 47 ps. Its whole sign-off passed 29
+checks and failed ``record``, since runs/signoff.csv has no row for the ECO configuration, so it is not signed off.
 
 Power grid and IR drop
 ----------------------

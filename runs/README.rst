@@ -116,12 +116,12 @@ the runs they name, and ``r09_handoff_manifest.txt`` is the manifest of the rele
      - 80,061
    * - `r10 <r10_eco_rehearsal.rst>`_
      - bc44c57, 51ea795, on the layout of r09
-     - metal-only ECO rehearsal: two spare buffers in front of the two scan inputs with the least hold at FF; sign-off's frozen, equiv, timing and routing checks (not released)
+     - metal-only ECO rehearsal: two spare buffers in front of the two scan inputs with the least hold at FF; whole sign-off FAIL on ``record`` alone (no row for the ECO configuration), 29 checks passed (not released)
      - +49.5 (sign-off)
      - 0
      - +27.5 / +10.6 (sign-off)
      - not run
-     - 0 router; deck not run
+     - 0 router, 0 deck
      - 93,196 placed, no cell added or moved
      - 80,061
    * - r08x (in the r08 record)

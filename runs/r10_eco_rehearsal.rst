@@ -66,9 +66,20 @@ Pin                                                 Hold, release    Hold, r10  
 ``func``
 ==================================================  ===============  ===============  ======================
 
+``r10_signoff.txt`` is the excerpt of this second call.
+
+The whole sign-off
+------------------
+
+A third call ran every check on the changed layout (``signoff run signoff/mxiq_eco.toml -D build=build/eco-r10``,
+without ``--record``), in 115 minutes. It ends in **SIGNOFF FAIL** mxiq_eco: 29 checks passed, ``frozen``, ``clocks``,
+``drc``, ``lvs``, ``ir``, ``sdc`` and the function checks among them, and ``record`` failed with an error, since
+runs/signoff.csv has no row for the configuration ``mxiq_eco``, only for ``mxiq``. Its figures equal those of the
+release except the hold slack (+10.557 ps against +9.901 ps) and the wire (1.5659 m against 1.5658 m), which lie
+within 2% of the release's row, but we did not record a row for ``mxiq_eco``, so the check did not compare them. The
+changed layout is therefore not signed off.
+
 What was not run
 ----------------
 
-``clocks``, ``drc``, ``lvs``, ``ir`` and the function checks were not run on the changed layout. The change touches no
-clock net and moves no cell, but the GDS of the change was not put through the deck. The hand-off package was not
-written for it, and ``runs/signoff.csv`` was not recorded from it.
+The hand-off package was not written for the changed layout, and ``runs/signoff.csv`` was not recorded from it.
