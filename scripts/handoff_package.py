@@ -104,6 +104,19 @@ def git(*words):
     return result.stdout.strip()
 
 
+def checkout_path(path):
+    """A path of the checkout, written relative to it."""
+    checkout = Path(git("rev-parse", "--show-toplevel"))
+    path = Path(path).absolute()
+
+    # build/ may be a link, and the path may name the folder it links to
+    for root, name in ((checkout / "build", "build"), ((checkout / "build").resolve(), "build"),
+                       (checkout, ""), (checkout.resolve(), "")):
+        if path.is_relative_to(root):
+            return str(Path(name, path.relative_to(root)))
+    sys.exit(f"handoff: {path} lies outside the checkout, and the manifest names paths relative to it")
+
+
 def digest(path):
     sha = hashlib.sha256()
     with open(path, "rb") as stream:
@@ -158,7 +171,7 @@ def manifest(args):
         "",
         f"Run      {args.run}",
         f"Commit   {commit}",
-        f"Layout   {args.source}",
+        f"Layout   {checkout_path(args.source)}",
         "",
         "Written by make handoff from the routed database of that layout. Sizes are in bytes.",
         "",
