@@ -16,6 +16,12 @@ SHELL := /bin/bash
 BUILD ?= build/flow
 BUILD_DIR := $(abspath $(BUILD))
 STAMPS := $(BUILD_DIR)/stamps
+
+# An ECO build (make eco) holds a changed layout beside the release files that the change keeps. No flow stage may
+# run in it, and the checks read it without their flow prerequisites.
+ECO_BUILD_MARK := $(BUILD_DIR)/eco_build.txt
+IS_ECO_BUILD := $(wildcard $(ECO_BUILD_MARK))
+flow_prerequisites = $(if $(IS_ECO_BUILD),,$(1))
 THREADS ?= 8
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -61,6 +67,8 @@ ORFS = cd $(BUILD_DIR) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile 
 # Run a stage only when the content of its inputs has changed
 # $(1) stage name, $(2) input files, $(3) output that must exist, $(4) command
 define stage
+	@if [ -f $(ECO_BUILD_MARK) ]; then \
+	  echo "$(1): refused, $(BUILD) is an ECO build and holds a changed layout ($(ECO_BUILD_MARK))"; exit 1; fi
 	@mkdir -p $(STAMPS)
 	@hash=$$( { cat $(2); echo '$(strip $(4))'; } | sha256sum | cut -c1-64); \
 	if [ -f $(STAMPS)/$(1) ] && [ -e $(3) ] && [ "$$(cat $(STAMPS)/$(1))" = "$$hash" ]; then \
@@ -148,12 +156,12 @@ check-place: place
 	  echo "check-place: $$mode clean"; \
 	done
 
-check-floorplan: place
+check-floorplan: $(call flow_prerequisites,place)
 	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" LAYOUT_DEF=$(FLOW_RESULTS)/3_place.def \
 	  FLOW_CONFIG=$(abspath flow/config.mk) openroad -exit scripts/check_floorplan.tcl
 
 # The check must fail on a placement with one macro flipped the wrong way.
-check-floorplan-fault: place
+check-floorplan-fault: $(call flow_prerequisites,place)
 	@sed -E '0,/fakeram7_64x256 \+ FIXED \( ([0-9]+) ([0-9]+) \) FN/s//fakeram7_64x256 + FIXED ( \1 \2 ) N/' \
 	  $(FLOW_RESULTS)/3_place.def > $(BUILD_DIR)/flipped_macro.def
 	@if TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" LAYOUT_DEF=$(BUILD_DIR)/flipped_macro.def \
@@ -182,7 +190,7 @@ gds: route
 	$(call stage,gds,$(STAMPS)/route flow/pre_final_report.tcl,$(FLOW_RESULTS)/6_final.gds,\
 	  $(ORFS) do-finish do-gds)
 
-picture-final: gds
+picture-final: $(call flow_prerequisites,gds)
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def \
 	  PICTURE=$(BUILD_DIR)/final.png openroad -exit flow/picture_final.tcl > $(FLOW_LOGS)/picture_final.log 2>&1
 	@echo "picture: $(BUILD_DIR)/final.png"
@@ -203,10 +211,10 @@ channels: groute
 # SLVT share of the placed design against the specification's 28%, and the same check on a netlist whose
 # cells are all turned into SLVT, which it must fail.
 VT_LIMIT := 28
-check-vt: place
+check-vt: $(call flow_prerequisites,place)
 	python3 scripts/check_vt.py --limit $(VT_LIMIT) $(FLOW_RESULTS)/3_place.def
 
-check-vt-fault: synth
+check-vt-fault: $(call flow_prerequisites,synth)
 	@sed -E 's/_ASAP7_75t_[LR] /_ASAP7_75t_SL /' $(SYNTH_NETLIST) > $(BUILD_DIR)/all_slvt.v
 	@if python3 scripts/check_vt.py --limit $(VT_LIMIT) $(BUILD_DIR)/all_slvt.v; then \
 	  echo "check-vt-fault: the check passed a netlist of SLVT cells"; exit 1; \
@@ -215,6 +223,7 @@ check-vt-fault: synth
 # Feed points for the drop analysis at the bump sites
 BUMP_PITCH := 36
 bumps: floorplan
+	@test ! -f $(ECO_BUILD_MARK) || { echo "bumps: refused, $(BUILD) is an ECO build"; exit 1; }
 	LAYOUT_DB=$(FLOW_RESULTS)/2_floorplan.odb BUMP_PITCH=$(BUMP_PITCH) BUMPS_FILE=$(BUILD_DIR)/bumps.toml \
 	  $(PNR_TOOL) -exit $(abspath flow/bumps.tcl) > $(FLOW_LOGS)/bumps.log 2>&1 || { tail -5 $(FLOW_LOGS)/bumps.log; exit 1; }
 	@grep Bumps: $(FLOW_LOGS)/bumps.log
@@ -227,13 +236,13 @@ POWER_LIB_FILES := $(filter-out %SEQ_SLVT%,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_[
 IR_ENV = LAYOUT_DB=$(FLOW_RESULTS)/6_final.odb LAYOUT_SPEF=$(FLOW_RESULTS)/6_final.spef \
   MODE_SDC=$(abspath constraints/func.sdc) POWER_LIB_FILES="$(POWER_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR)
 
-ir-groups: gds bumps
+ir-groups: $(call flow_prerequisites,gds bumps)
 	@mkdir -p $(IR_DIR)
 	@$(IR_ENV) BUMPS_FILE=$(BUILD_DIR)/bumps.toml IR_DIR=$(IR_DIR) \
 	  $(PNR_TOOL) -exit $(abspath flow/ir_bist_groups.tcl) > $(IR_DIR)/ir_groups.log 2>&1 || status=$$?; \
 	grep -E '^(case|func|group[0-9]|IR) ' $(IR_DIR)/ir_groups.log; exit $${status:-0}
 
-ir-groups-fault: gds bumps
+ir-groups-fault: $(call flow_prerequisites,gds bumps)
 	@mkdir -p $(IR_DIR)/fault
 	@{ grep -v '^sources' $(BUILD_DIR)/bumps.toml; \
 	  for net in VDD VSS; do grep "^sources.$$net" $(BUILD_DIR)/bumps.toml | sed -E 's/\], \[.*\]$$/]]/'; done; } \
@@ -245,21 +254,53 @@ ir-groups-fault: gds bumps
 	  echo "ir-groups-fault: the check failed on one bump a rail, as it must"; \
 	else echo "ir-groups-fault: the run failed for another reason ($(IR_DIR)/fault/ir_groups.log)"; exit 1; fi
 
-# Whole sign-off of the routed block, then the project's own checks of what sign-off does not measure
-SIGNOFF_OUT ?= build/signoff/mxiq
+# Sign-off
+# make signoff rebuilds the layout of release 1.0 and shows it equal to the release's by checksum, so the release's
+# own sign-off of it stands. It then makes the ECO of release 1.1 on that layout and signs off the changed layout
+# with the project's own checks. make signoff-base signs off the layout of release 1.0 itself.
+SIGNOFF_OUT ?= $(BUILD)/signoff/mxiq
 # A whole run records its main figures in runs/signoff.csv, which later runs are held to
 SIGNOFF_FLAGS ?= --record
+SIGNOFF_CONFIG ?= signoff/mxiq.toml
 OWN_CHECKS := check-xprop check-xprop-fault check-scan check-scan-fault check-collar check-collar-fault \
   check-observation check-observation-fault check-floorplan check-floorplan-fault check-vt check-vt-fault \
   ir-groups ir-groups-fault clock-skew clock-skew-fault
-signoff: gds picture-final bumps
+# In an ECO build the four-state reset check also runs on the changed netlist, and the guard against flow stages
+# and the change list's refusals are shown to work.
+OWN_CHECKS_ECO := $(OWN_CHECKS) check-xprop-netlist eco-guard-fault eco-fault
+
+signoff: base-check
+	@$(MAKE) --no-print-directory eco BUILD=$(ECO_BUILD) ECO_FROM=$(BUILD)
+	@$(MAKE) --no-print-directory picture-final BUILD=$(ECO_BUILD)
+	@$(MAKE) --no-print-directory signoff-layout BUILD=$(ECO_BUILD) SIGNOFF_CONFIG=signoff/mxiq_eco.toml \
+	  SIGNOFF_OUT=$(ECO_BUILD)/signoff/mxiq_eco SIGNOFF_FLAGS=$(SIGNOFF_FLAGS)
+
+signoff-base: gds picture-final bumps
+	@$(MAKE) --no-print-directory signoff-layout BUILD=$(BUILD) SIGNOFF_CONFIG=signoff/mxiq.toml \
+	  SIGNOFF_OUT=$(SIGNOFF_OUT) SIGNOFF_FLAGS=$(SIGNOFF_FLAGS)
+
+# The layout of release 1.0 rebuilt here, held to the release's checksums. The GDS is left out, because its
+# header carries the date of the merge.
+BASE_CHECKSUMS := eco/release_1.0.sha256
+base-check: gds bumps
+	@python3 scripts/base_checksums.py check $(BASE_CHECKSUMS) $(BUILD)
+
+# Four-state reset check on the routed netlist
+check-xprop-netlist: $(call flow_prerequisites,gds)
+	@$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(FLOW_RESULTS)/6_final.v
+
+.PHONY: signoff-base signoff-layout base-check check-xprop-netlist
+
+# Whole sign-off of the layout in BUILD and the project's own checks, with nothing built
+signoff-layout:
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	status=0; \
-	  signoff run signoff/mxiq.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD_DIR)/signoff.log || status=1; \
+	  signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD_DIR)/signoff.log || status=1; \
 	  passed=0; failed=0; \
-	  for check in $(OWN_CHECKS); do \
-	    if $(MAKE) --no-print-directory $$check BUILD=$(BUILD) CHECKS_LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def \
-	      > $(BUILD_DIR)/$$check.log 2>&1; then passed=$$((passed + 1)); echo "PASS $$check"; \
+	  for check in $(if $(IS_ECO_BUILD),$(OWN_CHECKS_ECO),$(OWN_CHECKS)); do \
+	    if $(MAKE) --no-print-directory $$check BUILD=$(BUILD) CHECKS_DIR=$(BUILD)/checks SKEW_DIR=$(BUILD)/skew \
+	      CHECKS_LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def > $(BUILD_DIR)/$$check.log 2>&1; then \
+	      passed=$$((passed + 1)); echo "PASS $$check"; \
 	    else failed=$$((failed + 1)); echo "FAIL $$check ($(BUILD_DIR)/$$check.log)"; fi; \
 	  done; \
 	  echo "own checks: $$passed passed, $$failed failed"; \

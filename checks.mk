@@ -42,7 +42,10 @@ checks-cells:
 # Four-state reset check
 # On the RTL by default; XPROP_NETLIST=FILE runs it on a netlist with the cell models instead.
 XPROP_NETLIST ?=
-CHECKS_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# An ECO build is checked on its patched copy, and the planted fault is always made in the block's own RTL.
+CHECKS_DESIGN = $(if $(IS_ECO_BUILD),$(BUILD)/patched/design.json,design.json)
+CHECKS_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECKS_DESIGN)"))["files"]))')
+CHECKS_BASE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CHECKS_RTL_MODELS = tb/kit_cells.sv models/fakeram7_64x256.sv models/fakeregfile_32x46.sv
 
 XPROP_DIR = $(CHECKS_DIR)/$(if $(XPROP_NETLIST),xprop-netlist,xprop)
@@ -68,7 +71,7 @@ check-xprop-fault:
 	@cp -r rtl $(CHECKS_DIR)/xprop-fault/rtl
 	@patch -s -p1 -d $(CHECKS_DIR)/xprop-fault < $(XPROP_FAULT)
 	@log=$(CHECKS_DIR)/xprop-fault/xprop.log; files=$(CHECKS_DIR)/xprop-fault/files.f; \
-	printf '%s\n' $(CHECKS_RTL_MODELS) $(addprefix $(CHECKS_DIR)/xprop-fault/,$(CHECKS_RTL)) tests/xprop/xprop_tb.sv > $$files; \
+	printf '%s\n' $(CHECKS_RTL_MODELS) $(addprefix $(CHECKS_DIR)/xprop-fault/,$(CHECKS_BASE_RTL)) tests/xprop/xprop_tb.sv > $$files; \
 	if $(call sim_check_rtl,$$files,xprop_tb,$(CHECKS_THREADS),$$log); then \
 	  echo "check-xprop-fault: the check passed RTL without a reset"; exit 1; fi; \
 	grep "^XPROP" $$log | head -3; \
