@@ -22,39 +22,39 @@ There are ``4 x NUM_BANKS`` physical tiles (32 at 8 banks). Physical tile ``p`` 
 Ports
 -----
 
-================================  =====  =====  ==================================================================
-Port                              Dir    Clock  Function
-================================  =====  =====  ==================================================================
-``clk``                           in            Core clock, 1.111 ns
-``rst_n``                         in            Core domain reset, active low, asynchronous assertion
-``pclk``                          in            APB clock, 10 ns, asynchronous to ``clk``
-``presetn``                       in            APB domain reset, active low, asynchronous assertion
-``disp_valid``, ``disp_ready``    in/out clk    Dispatch handshake
-``disp_data[95:0]``               in     clk    Dispatch word (below)
-``br_valid``, ``br_ready``        in/out clk    Branch resolution handshake
-``br_tag[3:0]``                   in     clk    Resolved branch tag
-``br_mispredict``                 in     clk    1: the branch was mispredicted
-``rob_cmt_valid``, ``_ready``     in/out clk    Commit handshake
-``rob_cmt_idx[6:0]``              in     clk    ROB index of the committing instruction
-``rob_cpl_valid``, ``_ready``     out/in clk    Completion handshake
-``rob_cpl_idx[6:0]``              out    clk    ROB index of the completed instruction
-``mu_op_valid``, ``mu_op_ready``  out/in clk    Operand row handshake
-``mu_op[59:0]``                   out    clk    Operation word of the row's instruction
-``mu_opa[511:0]``                 out    clk    Row ``r`` of source A
-``mu_opb[511:0]``                 out    clk    Row ``r`` of source B, zero when source B is unused
-``mu_res_valid``, ``_ready``      in/out clk    Result row handshake
-``mu_res_data[511:0]``            in     clk    Result row
-``ld_valid``, ``ld_ready``        in/out clk    Load row handshake
-``ld_data[511:0]``                in     clk    Load row
-``st_valid``, ``st_ready``        out/in clk    Store row handshake
-``st_data[511:0]``                out    clk    Store row
-``st_rob[6:0]``                   out    clk    ROB index of the store that the row belongs to
-``apb_psel`` ... ``apb_pslverr``  APB4   pclk   32-bit APB4 completer, 12-bit address (below)
-``test_mode``                     in            1 in scan test; 0 in functional and BIST operation
-``scan_en``                       in     clk    Scan shift enable
-``scan_in[15:0]``                 in     clk    Scan chain inputs
-``scan_out[15:0]``                out    clk    Scan chain outputs
-================================  =====  =====  ==================================================================
+================================  ======  =====  ==================================================================
+Port                              Dir     Clock  Function
+================================  ======  =====  ==================================================================
+``clk``                           in             Core clock, 1.111 ns
+``rst_n``                         in             Core domain reset, active low, asynchronous assertion
+``pclk``                          in             APB clock, 10 ns, asynchronous to ``clk``
+``presetn``                       in             APB domain reset, active low, asynchronous assertion
+``disp_valid``, ``disp_ready``    in/out  clk    Dispatch handshake
+``disp_data[95:0]``               in      clk    Dispatch word (below)
+``br_valid``, ``br_ready``        in/out  clk    Branch resolution handshake
+``br_tag[3:0]``                   in      clk    Resolved branch tag
+``br_mispredict``                 in      clk    1: the branch was mispredicted
+``rob_cmt_valid``, ``_ready``     in/out  clk    Commit handshake
+``rob_cmt_idx[6:0]``              in      clk    ROB index of the committing instruction
+``rob_cpl_valid``, ``_ready``     out/in  clk    Completion handshake
+``rob_cpl_idx[6:0]``              out     clk    ROB index of the completed instruction
+``mu_op_valid``, ``mu_op_ready``  out/in  clk    Operand row handshake
+``mu_op[59:0]``                   out     clk    Operation word of the row's instruction
+``mu_opa[511:0]``                 out     clk    Row ``r`` of source A
+``mu_opb[511:0]``                 out     clk    Row ``r`` of source B, zero when source B is unused
+``mu_res_valid``, ``_ready``      in/out  clk    Result row handshake
+``mu_res_data[511:0]``            in      clk    Result row
+``ld_valid``, ``ld_ready``        in/out  clk    Load row handshake
+``ld_data[511:0]``                in      clk    Load row
+``st_valid``, ``st_ready``        out/in  clk    Store row handshake
+``st_data[511:0]``                out     clk    Store row
+``st_rob[6:0]``                   out     clk    ROB index of the store that the row belongs to
+``apb_psel`` ... ``apb_pslverr``  APB4    pclk   32-bit APB4 completer, 12-bit address (below)
+``test_mode``                     in             1 in scan test; 0 in functional and BIST operation
+``scan_en``                       in      clk    Scan shift enable
+``scan_in[15:0]``                 in      clk    Scan chain inputs
+``scan_out[15:0]``                out     clk    Scan chain outputs
+================================  ======  =====  ==================================================================
 
 ``test_mode`` and ``scan_en`` are 0 in functional and BIST operation. In the RTL the scan outputs are tied low. The
 chains are stitched in layout and described in the scan description that is delivered with the netlist.
@@ -222,13 +222,13 @@ APB registers
 
 The completer has 32-bit registers at word addresses. ``apb_pprot`` is ignored. ``apb_pstrb`` selects the bytes
 written. An access to an address not in this table ends with ``apb_pslverr`` 1 and has no effect; a read of it returns
-0. Writes to read-only fields are ignored without error. Accesses marked "core" cross to the core clock and take a few
-``pclk`` cycles; the others end in the access phase's first cycle.
+0. A write to a read-only register ends with ``apb_pslverr`` 1 and has no effect (below). Accesses marked "core" cross
+to the core clock and take a few ``pclk`` cycles; the others end in the access phase's first cycle.
 
 =======  ===========  =====  ====  =====================================================================
 Address  Register     Side   Type  Fields
 =======  ===========  =====  ====  =====================================================================
-0x000    ``ID``       APB    RO    31:16 0x4D51, 15:8 ``NUM_BANKS``, 7:0 0x01 (revision)
+0x000    ``ID``       APB    RO    31:16 0x4D51, 15:8 ``NUM_BANKS``, 7:0 0x02 (revision)
 0x004    ``SCRATCH``  APB    RW    31:0 free for software, reset 0
 0x008    ``STATUS``   APB    RO    0 busy, 1 done, 2 pass, 3 aborted, 4 core domain in reset
 0x00C    ``CTRL``     core   WO    0 start: writing 1 starts a BIST run; reads return 0
@@ -243,6 +243,33 @@ ignored. ``FAIL`` and ``CYCLES`` are valid when done is 1.
 
 The ``FAIL`` bits are: bit ``2b`` the low macro of bank ``b``, bit ``2b + 1`` its high macro, bit ``2 x NUM_BANKS``
 the low payload macro, and the next bit the high payload macro. Bits above are 0.
+
+Writes to read-only registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write to ``ID``, ``STATUS``, ``FAIL`` or ``CYCLES``, whatever ``apb_pstrb`` holds, ends with ``apb_pslverr`` 1 and
+``apb_prdata`` 0, and changes nothing: the register reads back as before, and ``FAIL`` and ``CYCLES`` keep the
+results of the last run, also when the write comes during a run. ``ID`` and ``STATUS`` answer on the APB side.
+``FAIL`` and ``CYCLES`` answer after the crossing, so such a write takes exactly the cycles of a read of them, and a
+core reset ends it with an error as it ends every core access. Wait states count ``pclk`` cycles of the access phase
+with ``apb_pready`` low.
+
+=========================================  ================  ==========================================================
+Write                                      ``apb_pslverr``   Wait states
+=========================================  ================  ==========================================================
+``ID`` or ``STATUS``                       1                 0
+``FAIL`` or ``CYCLES``, core domain up     1                 4, as a read, when no earlier core access is still
+                                                             being acknowledged
+``FAIL`` or ``CYCLES``, core domain in     1                 as any core access during a core reset (Resets)
+reset or entering reset
+Any of the four, started in the first      1                 held until the APB side leaves reset, then as above
+cycle after ``presetn`` is released
+``FAIL`` or ``CYCLES``, started in the     1                 as a core access during a reset while ``STATUS`` bit 4
+first cycle after ``rst_n`` is released                      is still 1, else as with the core domain up
+=========================================  ================  ==========================================================
+
+Release 1.0 ignored these writes without error, with the same wait states, and its ``ID`` read revision 0x01.
+Release 1.1 makes the change on the layout of 1.0 (specification, section Release 1.1).
 
 Memory test
 -----------
