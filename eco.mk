@@ -91,17 +91,18 @@ eco-fault:
 	@echo "eco-fault: every planted change list failed, as it must"
 
 # The guard must stop a flow stage in an ECO build: a make of the layout in a scratch folder marked as one
-ECO_GUARD_DIR = $(BUILD)/eco-guard-fault
+ECO_GUARD_DIR = $(BUILD)/eco-guard/build
+ECO_GUARD_LOG = $(BUILD)/eco-guard/make.log
 eco-guard-fault:
 	@rm -rf $(ECO_GUARD_DIR) && mkdir -p $(ECO_GUARD_DIR)
 	@echo "ECO build: no flow stage runs here" > $(ECO_GUARD_DIR)/eco_build.txt
-	@if $(MAKE) --no-print-directory gds BUILD=$(ECO_GUARD_DIR) > $(ECO_GUARD_DIR).log 2>&1; then \
+	@if $(MAKE) --no-print-directory gds BUILD=$(ECO_GUARD_DIR) > $(ECO_GUARD_LOG) 2>&1; then \
 	  echo "eco-guard-fault: a flow stage ran in an ECO build"; exit 1; fi
-	@grep "refused" $(ECO_GUARD_DIR).log
+	@grep "refused" $(ECO_GUARD_LOG)
 	@if [ -e $(ECO_GUARD_DIR)/synth ] || [ -e $(ECO_GUARD_DIR)/stamps ]; then \
 	  echo "eco-guard-fault: the refused make still wrote into the ECO build"; exit 1; fi
-	@grep -q "^synth: refused, .* is an ECO build" $(ECO_GUARD_DIR).log || \
-	  { echo "eco-guard-fault: the make failed for another reason ($(ECO_GUARD_DIR).log)"; exit 1; }
+	@grep -q "^synth: refused, .* is an ECO build" $(ECO_GUARD_LOG) || \
+	  { echo "eco-guard-fault: the make failed for another reason ($(ECO_GUARD_LOG))"; exit 1; }
 	@echo "eco-guard-fault: the flow's first stage was refused in an ECO build, as it must be"
 
 # Checks of the changed layout while working, each call into a folder of its own
