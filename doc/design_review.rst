@@ -171,3 +171,95 @@ again there.
      - The collar modules are kept apart in synthesis (about 9,000 cells more), and each collar is held in a fence 9 um deep along its macro's pin edge (worst cell 9.47 um).
      - ``make check-collar``
      - 24c9d6f, aab4334
+
+Release 1.1
+-----------
+
+Release 1.1 changes the APB register block as a metal-only ECO on the layout of release 1.0 (specification, section
+Release 1.1). Its plan had the same kind of reading before work began, and ECO-1 to ECO-5 are its findings. Runs r11
+(the change made and checked on the rebuilt layout of release 1.0) and r12 (``make signoff`` from a clean checkout)
+are recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 28 20 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - ECO-1
+     - serious
+     - The ECO's configuration includes the block's and sets ``design`` or ``[files]`` again, and sign-off stops with "already set ... by an included file". Left unset, ``rtl`` compares the changed netlist with the 1.0 RTL and fails on ``prdata[1:0]`` of an ``ID`` read, and ``bench``, ``gatesim``, ``coverage`` and ``mutants`` test 1.0.
+     - ``signoff/mxiq_common.toml`` holds what both layouts share, with the locked limits. ``signoff/mxiq.toml`` and ``signoff/mxiq_eco.toml`` include it and each name their own design description and files, the ECO's those of the patched copy.
+     - The whole sign-off of the changed layout: ``rtl``, ``equiv``, ``bench`` and ``gatesim`` on the patched copy
+     - r12
+   * - ECO-2
+     - serious
+     - ``make signoff BUILD=<ECO build>``: sign-off and the own checks depend on flow stages, and the ECO build has no stage stamps, so make synthesizes and lays out the 1.0 RTL over the changed layout. ``frozen`` then fails or compares 1.0 with itself, and the hand-off packages 1.0 as 1.1.
+     - ``make eco`` marks its build, copies in the release files that the change keeps (placement DEF, bump sites, the filled layout's SDC, the final DEF as the frozen start) and the patched copy's netlist. In a marked build every flow stage is refused, and sign-off, the own checks, the pictures and the hand-off read the build without flow prerequisites.
+     - ``make eco-guard-fault`` (the first stage refused in a marked build, an own check of every ECO sign-off), ``make base-check`` in ``make signoff``
+     - r11, r12
+   * - ECO-3
+     - serious
+     - The ``design`` check allows 12 runs and the testbench has 12, so added runs fail ``design``. Every run's start-up reads revision 0x01, and the ``bist`` run writes ``ID`` expecting no error, so every 1.0 run fails on the patched RTL.
+     - The new cases go into ``bist`` and ``resets``. ``eco/tb.patch`` changes only those two expectations, and the new cases' own failure lines on the 1.0 RTL show that they test the change.
+     - ``design`` and ``bench`` of the ECO configuration, in CI too; the failure lines on 1.0 in run r11
+     - r11
+   * - ECO-4
+     - serious
+     - Two whole sign-offs side by side on a 48 GB machine, each planning on most of the memory: one is killed, and a check that can't run fails. Sequential sign-offs of both layouts in both ``make signoff`` and the release call take about nine and a half hours, more than a session.
+     - One whole sign-off at a time. ``make signoff`` rebuilds the 1.0 layout and holds it to release 1.0's checksums, so the release's sign-off of it (run r09) stands, and signs off only the changed layout, with ``--record``. The release call does the same with ``--release`` and starts at the beginning of a session.
+     - The record of run r12, with the time of each step
+     - r12; the release call is still to come
+   * - ECO-5
+     - serious
+     - Sign-off draws its 50 mutants over the whole RTL by a fixed seed, so about one lands in the APB block, and the changed terms go untested by mutation.
+     - Three planted faults in the ECO configuration, each reverting one changed term of the patched copy: the error on ``ID`` and ``STATUS`` writes, the error on ``FAIL`` and ``CYCLES`` writes, and the revision.
+     - ``faults`` of the ECO configuration's whole sign-off
+     - r12
+
+The change and its tests:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 36 10
+
+   * - Item
+     - Case
+     - Covered by
+     - Status
+   * - Changed logic
+     - The next state of ``u_apb.error_q``, ``rdata_q[0]`` and ``rdata_q[1]`` in 34 spare gates, joined by wires alone (``eco/apb.eco``); no cell added, removed, moved or resized.
+     - ``equiv`` and ``rtl`` against the patched copy, ``frozen`` and the goals of the ECO configuration, the equivalence log in tools/
+     - r11, r12
+   * - ``ID``, ``STATUS`` written
+     - Error, read data 0, no effect, 0 wait states, whatever the byte strobes; the register reads back unchanged.
+     - ``bist`` before the first run, and after it for ``STATUS``; fault ``eco_id_status_write_ignored``
+     - r11, r12
+   * - ``FAIL``, ``CYCLES`` written
+     - Error after the crossing, with the wait states of a read; the results of the last run read back unchanged.
+     - ``bist`` before and after the first run; fault ``eco_fail_cycles_write_ignored``
+     - r11, r12
+   * - ``FAIL`` written during a run
+     - Error; the run goes on and ends with its usual results and cycle count.
+     - ``bist``, third run
+     - r11, r12
+   * - Write in the release cycle of ``presetn``
+     - Held until the APB side leaves reset, then an error, for each of the four registers.
+     - ``resets``
+     - r11, r12
+   * - Write while the core domain is in reset
+     - Error for each of the four registers; ``FAIL`` and ``CYCLES`` end as any core access in a reset.
+     - ``resets``
+     - r11, r12
+   * - Write after the release of ``rst_n``
+     - ``FAIL`` and ``CYCLES`` set up 0 to 4 ``pclk`` cycles after releases at random phases, ``ID`` and ``STATUS`` at once: an error in every case.
+     - ``resets`` seed 8; on the 1.0 RTL only the writes that reach the core side (3 and 4 cycles) can fail
+     - r11, r12
+   * - Revision 0x02
+     - ``ID`` reads 0x4D51_0802 at 8 banks.
+     - The start-up of every run; fault ``eco_revision_0x01``
+     - r11, r12
