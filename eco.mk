@@ -24,10 +24,11 @@ LAYOUT_DB=$(or $(4),$(ECO_FROM_RESULTS)/6_final.odb) ECO_LIST=$(abspath $(1)) EC
   $(PNR_TOOL) -threads $(ECO_THREADS) -exit $(abspath flow/eco_spare.tcl) > $(3) 2>&1
 endef
 
-# Patched copy of the RTL and testbench
-# The change of the function stands as patches in eco/, which apply to a copy in the ECO build, so that rtl/ and
-# tb/ stay those of release 1.0. The copy has its own design description, which names its files, and its
-# synthesized netlist is the reference of the equivalence proof; it is never laid out.
+# Patched copy of the RTL, the testbench and the hand-off's BIST description
+# The change of the function stands as patches in eco/, which apply to a copy in the ECO build, so that rtl/, tb/
+# and doc/handoff/ stay those of release 1.0. The copy has its own design description, which names its files, and
+# its synthesized netlist is the reference of the equivalence proof; it is never laid out. The register tables of
+# the copy's BIST description are written again from the copy's RTL.
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPY = $(BUILD_DIR)/patched
 ECO_COPY_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_COPY)/design.json"))["files"]))')
@@ -37,9 +38,11 @@ ECO_COPY_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 eco-copy:
 	@rm -rf $(ECO_COPY) && mkdir -p $(ECO_COPY)
 	@cp -r rtl tb $(ECO_COPY)/
+	@mkdir -p $(ECO_COPY)/doc && cp -r doc/handoff $(ECO_COPY)/doc/
 	@for patch in $(ECO_PATCHES); do \
 	  patch -s -p1 -F0 --no-backup-if-mismatch -d $(ECO_COPY) < $$patch || { echo "eco-copy: $$patch does not apply"; exit 1; }; \
 	done
+	@python3 scripts/bist_map.py --root $(ECO_COPY) doc/handoff/mxiq_bist.rst > /dev/null
 	@python3 scripts/eco_design.py design.json $(BUILD)/patched > $(ECO_COPY)/design.json
 	@echo "eco-copy: $(words $(ECO_PATCHES)) patches applied in $(ECO_COPY)"
 

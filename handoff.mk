@@ -102,7 +102,8 @@ handoff:
 	  CHECKS_LAYOUT_DEF=$(HANDOFF_RESULTS)/6_final.def > $(HANDOFF_LOGS)/scan_description.log 2>&1 || \
 	  { tail -5 $(HANDOFF_LOGS)/scan_description.log; exit 1; }
 	cp $(HANDOFF_LOGS)/checks/scan/mxiq_scan.txt $(HANDOFF_DIR)/mxiq_scan.txt
-	cp doc/handoff/mxiq_bist.rst $(HANDOFF_DIR)/mxiq_bist.rst
+	@# An ECO build hands off the BIST description of its patched copy
+	cp $(if $(IS_ECO_BUILD),$(ECO_COPY),.)/doc/handoff/mxiq_bist.rst $(HANDOFF_DIR)/mxiq_bist.rst
 
 	@$(call handoff_check,$(HANDOFF_DIR)/mxiq.lef,$(HANDOFF_LOGS)/check.log,$(HANDOFF_DIR))
 	@python3 scripts/handoff_package.py manifest --dir $(HANDOFF_DIR) --logs $(HANDOFF_LOGS) --run $(HANDOFF_RUN) \

@@ -9,6 +9,8 @@ import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+# Tree whose RTL is read and whose documents are written (--root)
+SOURCE = ROOT
 GENERATOR = "scripts/bist_map.py"
 TARGETS = ["doc/handoff/mxiq_bist.rst", "doc/integration.rst"]
 
@@ -31,7 +33,7 @@ class MapError(Exception):
 
 
 def read(name):
-    path = ROOT / "rtl" / name
+    path = SOURCE / "rtl" / name
     if not path.exists():
         raise MapError(f"{path} is missing")
     text = path.read_text()
@@ -393,7 +395,12 @@ def update(path, blocks):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("files", nargs="*", default=TARGETS, help="documents with marked regions")
+    parser.add_argument("--root", default=str(ROOT),
+                        help="tree whose rtl/ is read and whose documents are written, such as a patched copy of "
+                             "the checkout (default: the checkout); the limits are always the checkout's")
     args = parser.parse_args()
+    global SOURCE
+    SOURCE = Path(args.root).resolve()
     try:
         top = read("mxiq.sv")
         num_banks = integer(find(r"parameter\s+int\s+NUM_BANKS\s*=\s*([^;,\s]+)", top, "mxiq.sv").group(1),
@@ -402,7 +409,7 @@ def main():
     except MapError as error:
         sys.exit(f"bist_map: {error}")
     for name in args.files:
-        path = ROOT / name
+        path = SOURCE / name
         if not path.exists():
             sys.exit(f"bist_map: {path} is missing")
         before = path.read_text()
