@@ -124,6 +124,16 @@ the runs they name, and ``r09_handoff_manifest.txt`` is the manifest of the rele
      - 0 router, 0 deck
      - 93,196 placed, no cell added or moved
      - 80,061
+   * - `r11 <r11_eco_apb.rst>`_
+     - patched copy of bc44c57 (eco/apb.patch), 7adfd02, on the layout of r09
+     - the release 1.1 change in spare gates: three versions of the change list, each checked with sign-off's ``--only`` runs; the testbench change shown to fail on the 1.0 RTL
+     - +48.0 (sign-off)
+     - 0
+     - +27.5 / +6.1 (sign-off)
+     - not run
+     - 0 router
+     - 93,196 placed, no cell added, removed, moved or resized
+     - 80,061
    * - r08x (in the r08 record)
      - bc44c57, 0f246b2 with ``SCAN_RESTITCH = 1``
      - GDS, scan chains stitched again after the tree
