@@ -247,6 +247,11 @@ Address  Register     Bits   Field       Access  Reset   Meaning
 
 .. end scripts/bist_map.py registers
 
+The table is written from the RTL of release 1.0, which the ECO of release 1.1 leaves as it is. In release 1.1
+``ID`` bits 7:0 read 0x02, and a write to ``ID``, ``STATUS``, ``FAIL`` or ``CYCLES`` ends with ``apb_pslverr`` 1 and
+has no effect (interface document, Writes to read-only registers); release 1.0 ignored such writes without error.
+The hand-off's BIST description of release 1.1 gives its table written from the patched RTL.
+
 ``CTRL``, ``FAIL`` and ``CYCLES`` cross to ``clk`` and take four wait states, the others none. A run goes as follows:
 
 #. Release ``presetn`` and ``rst_n`` and keep the block idle, with every dispatched instruction committed and no load

@@ -460,15 +460,20 @@ uses one. Every cell is named ``spare_<group>_<kind>_<index>``, with groups ``s0
 lower row first, so a fix script finds a group with ``get_cells spare_n3_*``. ``flow/spare_report.tcl`` reports the
 groups and the register farthest from them for a layout.
 
-``make eco`` makes a metal-only change on a routed build from a change list: ``flow/eco_spare.tcl`` takes the
-nearest unused spare of the kind named, moves its input from the tie net to the net of the pin, drives the pin from
-its output, and routes the touched nets again inside an incremental global route; no cell is added or moved. So far
-it splices a buffer or an inverter in front of an input pin, and it refuses clock nets. ``make eco-signoff`` holds the
-result to its start with sign-off's ``frozen`` check (``signoff/mxiq_eco.toml``). In the rehearsal r10 on the
-release layout, two spare buffers put in front of the two scan inputs with the least hold at FF routed with no
-violation in a minute, ``frozen`` found no cell added or moved and no change on M8 and M9, the netlist proved
-equivalent, and the two endpoints' hold at FF rose from about 10 to about 47 ps. Its whole sign-off passed 29
-checks and failed ``record``, since runs/signoff.csv has no row for the ECO configuration, so it is not signed off.
+``make eco`` makes a metal-only change on a routed build from a change list (``ECO_LIST``) with
+``flow/eco_spare.tcl``. A list line ``spare NAME KIND SIGNAL...`` takes the nearest unused spare of that kind to the
+pins it joins, moves its inputs from the tie net to the named signals and gives its output a new net ``eco_NAME``;
+``rewire INSTANCE PIN SIGNAL`` moves a pin to a signal, and ``splice`` puts a buffer or inverter in front of an
+input pin. A signal is a port (through its input buffer), a pin as it was before the change (a flop's ``D`` pin
+names its old next state) or an earlier spare. The script finds every name in the routed database and checks the
+whole list before it changes anything; it refuses clock nets and names that the block does not have. It then routes
+the touched nets again inside an incremental global route, and the flow's final stages write the views and the GDS.
+No cell is added, removed, moved or resized. Its report gives the logic of the change, the spares with their group
+and distance, the pins moved and the nets changed.
+
+The rehearsal r10 put two spare buffers in front of the two scan inputs with the least hold at FF of the release
+layout; it stays a record and is not part of any release. Release 1.1 (below) is the first change made with the
+spare gates, and uses 34 of them.
 
 Power grid and IR drop
 ----------------------
@@ -751,3 +756,60 @@ build folder and ended in SIGNOFF PASS with sign-off's release bars: nothing ope
 those recorded by the release candidate, run r08. The synthesized netlist and every database of run r09 carry the
 same checksums as those of run r08, so each figure that this page gives for run r08 is also that of the released
 layout; the sign-off, drop, power, scan and cell figures were measured again in run r09 and came out the same.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the APB register block: a write to a read-only register (``ID``, ``STATUS``, ``FAIL`` or
+``CYCLES``) ends with ``apb_pslverr`` 1 and has no effect, and the revision field of ``ID`` reads 0x02. The interface
+document gives the outcome and the wait states of each case (Writes to read-only registers); release 1.0 ignored
+such writes without error and read revision 0x01. ``ID`` and ``STATUS`` answer on the APB side, since their address
+decode is there already. ``FAIL`` and ``CYCLES`` answer after the crossing, with the core side's acknowledge, so that
+a write to them takes the wait states of a read and ends in a core reset as every core access does.
+
+The change is made as a metal-only ECO on the routed layout of release 1.0, as a block owner makes one after the
+layout is frozen. The RTL, testbench, constraints, flow and sign-off configuration of release 1.0 stay as they are,
+and ``make`` rebuilds its layout byte for byte:
+
+==========================  ==================================================================================
+Part                        How it is made
+==========================  ==================================================================================
+RTL and testbench           ``eco/apb.patch`` and ``eco/tb.patch``, applied by ``make eco-copy`` to a copy in
+                            the ECO build; ``eco/handoff.patch`` does the same for the hand-off's BIST
+                            description, whose tables are written again from the patched RTL. The copy is
+                            synthesized only as the reference of the equivalence proof.
+Layout                      ``make eco``: ``flow/eco_spare.tcl`` makes the change list ``eco/apb.eco`` on the
+                            routed database of release 1.0 with 34 spare gates (Spare cells), routes the
+                            touched nets again, and the flow's final stages write the views and the GDS.
+                            No cell is added, removed, moved or resized.
+Base                        ``make base-check`` holds the rebuilt 1.0 layout to the checksums of release 1.0
+                            (``eco/release_1.0.sha256``), so that run r09's sign-off of it stands.
+ECO build                   Marked by ``make eco``; every flow stage refuses to run there, so that no make
+                            call lays the 1.0 RTL out again over the changed layout. It holds the release
+                            files that the change keeps (placement DEF, bump sites, the filled layout's SDC,
+                            the start DEF) beside the changed layout, for the checks that read them.
+Sign-off                    ``signoff/mxiq_eco.toml``: the common part of both layouts with the locked limits
+                            (``signoff/mxiq_common.toml``), the patched copy's design description and netlist,
+                            a ``[frozen]`` table against the 1.0 layout, goals of no cell added, removed, moved
+                            or resized, and three planted faults that each revert one changed term of the copy.
+==========================  ==================================================================================
+
+The patched RTL changes the next state of three registers, each on one condition: ``u_apb.error_q`` is set by a write
+to ``ID`` or ``STATUS`` taken in ``IDLE`` and by an acknowledged write to ``FAIL`` or ``CYCLES``, and ``rdata_q[0]``
+and ``rdata_q[1]`` take the new revision on a read of ``ID``. The change list builds these conditions from register
+outputs and buffered ports in spare two-input gates, and feeds each register's old next state into the last gate
+before its ``D`` pin. Run r11 records the logic, the spares used (groups m9, m8, m7 and c7, up to 87.5 um from the
+logic they join) and the versions of the list. The state register's outputs reach the spares through two spare
+buffers, since its flops' single-stage ``QN`` did not meet the slew limit on the long wires.
+
+Run r12, ``make signoff`` from an empty build folder, rebuilt the 1.0 layout equal to release 1.0's checksums, made
+the change and ended in SIGNOFF PASS with the ECO configuration: ``frozen`` found no change of ports, placement,
+base layers, pins, pin order, outline or the M8 and M9 straps, the goals found no cell added, removed, moved or
+resized (75 nets rerouted), ``equiv`` proved the changed netlist equal to the synthesized patched RTL, the patched
+testbench passed on the RTL and on both netlists, and the testbench caught each of the three planted faults. Every
+check of our own passed on the changed layout with its planted fault, the scan shift through the 16 chains and the
+four-state reset check of the changed netlist among them. The change costs timing only where it adds a path: the
+least hold at FF falls from +9.9 to +6.1 ps, in the shift mode from ``apb_psel`` to ``u_apb.error_q``, and the
+worst setup at SS from +49.5 to +48.0 ps. Of the other figures that runs/signoff.csv records for both layouts, the
+wire length grows by 2,000 um (0.13%) and the power in the workload by 0.002 mW, the synthesized netlist of the
+patched copy, which is only the proof's reference, has 68,203 cells against 68,156, and the rest are equal.
