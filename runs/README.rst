@@ -10,7 +10,8 @@ the fix of each run.
 passes); it holds the main figures of run r08, and the sign-off check ``record`` holds later runs to within 2% of
 them; the release run r09 equalled each of them. The rows of ``mxiq_eco`` hold the figures of the release 1.1
 layout, written by run r12. The ``*_signoff.txt`` files are excerpts of the sign-off logs of
-the runs they name, and ``r09_handoff_manifest.txt`` is the manifest of the release's hand-off package.
+the runs they name, ``r09_handoff_manifest.txt`` and ``r13_handoff_manifest.txt`` are the manifests of the hand-off
+packages of releases 1.0 and 1.1, and ``r13_handoff_compare.txt`` compares the two.
 
 .. list-table::
    :header-rows: 1
@@ -138,6 +139,16 @@ the runs they name, and ``r09_handoff_manifest.txt`` is the manifest of the rele
    * - `r12 <r12_eco_signoff.rst>`_
      - patched copy of bc44c57, 46d2e25, on the layout of r09 rebuilt
      - ``make signoff`` from an empty build: the 1.0 layout held to its checksums, the ECO, whole sign-off of the changed layout with ``--record`` (PASS), own checks
+     - +48.0 (sign-off)
+     - 0
+     - +27.5 / +6.1 (sign-off)
+     - not run
+     - 0 router, 0 deck
+     - 93,196 placed, no cell added, removed, moved or resized
+     - 80,061
+   * - `r13 <r13_release.rst>`_
+     - patched copy of bc44c57, 98cbe0c (release 1.1), on the layout of r09 rebuilt
+     - ``make release`` from an empty build: the 1.0 layout held to its checksums, the ECO, whole sign-off with ``--release`` (PASS), own checks, hand-off package of the changed layout
      - +48.0 (sign-off)
      - 0
      - +27.5 / +6.1 (sign-off)
