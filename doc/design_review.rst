@@ -177,8 +177,8 @@ Release 1.1
 
 Release 1.1 changes the APB register block as a metal-only ECO on the layout of release 1.0 (specification, section
 Release 1.1). Its plan had the same kind of reading before work began, and ECO-1 to ECO-5 are its findings. Runs r11
-(the change made and checked on the rebuilt layout of release 1.0) and r12 (``make signoff`` from a clean checkout)
-are recorded in runs/.
+(the change made and checked on the rebuilt layout of release 1.0), r12 (``make signoff`` from a clean checkout)
+and r13 (the release call) are recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -210,10 +210,10 @@ are recorded in runs/.
      - r11
    * - ECO-4
      - serious
-     - Two whole sign-offs side by side on a 48 GB machine, each planning on most of the memory: one is killed, and a check that can't run fails. Sequential sign-offs of both layouts in both ``make signoff`` and the release call take about nine and a half hours, more than a session.
-     - One whole sign-off at a time. ``make signoff`` rebuilds the 1.0 layout and holds it to release 1.0's checksums, so the release's sign-off of it (run r09) stands, and signs off only the changed layout, with ``--record``. The release call does the same with ``--release`` and starts at the beginning of a session.
-     - The record of run r12, with the time of each step
-     - r12; the release call is still to come
+     - Two whole sign-offs side by side on a 48 GB machine, each planning on most of the memory: one is killed, and a check that can't run fails. Sequential sign-offs of both layouts in both ``make signoff`` and the release call take about nine and a half hours.
+     - One whole sign-off at a time. ``make signoff`` rebuilds the 1.0 layout and holds it to release 1.0's checksums, so the release's sign-off of it (run r09) stands, and signs off only the changed layout, with ``--record``. The release call does the same with ``--release``.
+     - The records of runs r12 and r13, with the time of each step
+     - r12, r13
    * - ECO-5
      - serious
      - Sign-off draws its 50 mutants over the whole RTL by a fixed seed, so about one lands in the APB block, and the changed terms go untested by mutation.

@@ -4,6 +4,9 @@ Wolin-MXIQ integration notes
 ``mxiq`` is one flat ASAP7 block, placed beside the matrix unit of each of the chip's eight big cores. Its die is
 360.720 x 228.960 um with a core of 356.400 x 224.640 um, and the layout of release 1.0 (run r09, release commit fa85e98;
 the layout of run r08, flow commit 7044e4e) contains 18 macros and 93,196 standard cells, 1,178 of them spare cells.
+Release 1.1 (run r13, release commit 98cbe0c) is the same layout with 34 of the spare gates joined by new wires to
+change the APB register block; its cells, their places, the pins and the power grid are those of release 1.0, and
+its LEF abstract is byte for byte release 1.0's.
 Signals use M1 to M7, and M8 and M9 carry power only. What the ports do is specified in the interface
 document (Wolin-MXIQ interface), and the block's sizes and derivations in the block specification.
 
@@ -83,7 +86,7 @@ applied to the routed layout and its parasitics, with every value resolved: thei
 back alone on the layout and fails when its worst setup, its worst hold or the slack at any port or macro input lies
 more than 1 ps from what the project's constraints give at SS. At FF the project's constraints pick the reference
 register afresh, so the same files read a little differently there: worst setup and hold within 1.2 ps, and up to
-21.4 ps at single ports in runs r08 and r09. ``make clock-skew`` reports the insertion delay of every register and macro clock
+21.4 ps at single ports in runs r08 and r09, and 20.6 ps in run r13. ``make clock-skew`` reports the insertion delay of every register and macro clock
 pin at both corners, and ``make clock-structure`` the tree itself.
 
 The bump sites that the drop analysis feeds from (``make bumps``) and the layout pictures (``make picture-final``,
@@ -313,14 +316,17 @@ macro models (``tests/cases/bist_faults.txt``), and ``resets`` covers each reset
 Open items
 ----------
 
-Release 1.0 is made: its release call, run r09 (``make release`` from an empty build folder, RTL commit bc44c57,
-release commit fa85e98), ends in SIGNOFF PASS with ``--release`` and nothing open, every check of the block's own
-passes on the same layout, and the hand-off package that this page describes was written and read back by the same
-call.
+Release 1.1 is made: its release call, run r13 (``make release`` from an empty build folder, release commit
+98cbe0c), rebuilt the release 1.0 layout equal to its checksums, made the change, and ended in SIGNOFF PASS with
+``--release`` and nothing open; every check of the block's own passes on the changed layout, and the hand-off
+package that this page describes was written and read back by the same call. Release 1.0 (run r09, release commit
+fa85e98) stays buildable and signed off. A chip that integrated release 1.0 takes 1.1's GDS, netlists, SPEF,
+Liberty, SDCs and BIST description; the abstract, the pins and the supplies are unchanged.
 What stays open for integration:
 
 * Every power, drop and macro-path timing figure rests on the macros' typical-only views and estimated power.
 * The bump sites (a 36 um checkerboard, 27 a rail) are the block's assumption; the chip's bump map must feed the M9
   straps at these points or closer.
-* Hold inside the block is 9.9 ps at FF (run r09). Flat timing at a top can read hold inside a block a few ps worse than the
-  block alone, so top-level hold should be checked flat.
+* Hold inside the block is 6.1 ps at FF in release 1.1, on the shift-mode path from ``apb_psel`` to
+  ``u_apb.error_q`` that the change adds, and 9.9 ps in release 1.0 (runs r12 and r09). Flat timing at a top can
+  read hold inside a block a few ps worse than the block alone, so top-level hold should be checked flat.

@@ -813,3 +813,10 @@ least hold at FF falls from +9.9 to +6.1 ps, in the shift mode from ``apb_psel``
 worst setup at SS from +49.5 to +48.0 ps. Of the other figures that runs/signoff.csv records for both layouts, the
 wire length grows by 2,000 um (0.13%) and the power in the workload by 0.002 mW, the synthesized netlist of the
 patched copy, which is only the proof's reference, has 68,203 cells against 68,156, and the rest are equal.
+
+Release 1.1 is commit 98cbe0c. Its release call, run r13, rebuilt the 1.0 layout from an empty build folder equal to
+release 1.0's checksums, made the change, and ended in SIGNOFF PASS with sign-off's release bars: nothing open, and
+every figure that run r12 recorded for the ECO configuration equal in the ``record`` check. The changed layout of run
+r13 carries the checksums of run r12's, so each figure given here for run r12 is also that of the released layout.
+The hand-off package of the changed layout was written and read back by the same call; of its views only the LEF
+abstract equals release 1.0's (runs/r13_release.rst).
