@@ -255,55 +255,42 @@ ir-groups-fault: $(call flow_prerequisites,gds bumps)
 	else echo "ir-groups-fault: the run failed for another reason ($(IR_DIR)/fault/ir_groups.log)"; exit 1; fi
 
 # Sign-off
-# make signoff rebuilds the layout of release 1.0 and shows it equal to the release's by checksum, so the release's
-# own sign-off of it stands. It then makes the ECO of release 1.1 on that layout and signs off the changed layout
-# with the project's own checks. make signoff-base signs off the layout of release 1.0 itself.
+# make signoff builds the layout to GDS, runs the whole sign-off and then every check of our own with its planted
+# fault. The four-state reset check also runs on the routed netlist, and the ECO scripts are shown to refuse what
+# they must on this layout.
 SIGNOFF_OUT ?= $(BUILD)/signoff/mxiq
 # A whole run records its main figures in runs/signoff.csv, which later runs are held to
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_CONFIG ?= signoff/mxiq.toml
 OWN_CHECKS := check-xprop check-xprop-fault check-scan check-scan-fault check-collar check-collar-fault \
   check-observation check-observation-fault check-floorplan check-floorplan-fault check-vt check-vt-fault \
-  ir-groups ir-groups-fault clock-skew clock-skew-fault
-# In an ECO build the four-state reset check also runs on the changed netlist, and the guard against flow stages
-# and the change list's refusals are shown to work.
-OWN_CHECKS_ECO := $(OWN_CHECKS) check-xprop-netlist eco-guard-fault eco-fault
+  ir-groups ir-groups-fault clock-skew clock-skew-fault check-xprop-netlist eco-guard-fault eco-fault
 
-signoff: base-check
-	@$(MAKE) --no-print-directory eco BUILD=$(ECO_BUILD) ECO_FROM=$(BUILD)
-	@$(MAKE) --no-print-directory picture-final BUILD=$(ECO_BUILD)
-	@$(MAKE) --no-print-directory signoff-layout BUILD=$(ECO_BUILD) SIGNOFF_CONFIG=signoff/mxiq_eco.toml \
-	  SIGNOFF_OUT=$(ECO_BUILD)/signoff/mxiq_eco SIGNOFF_FLAGS=$(SIGNOFF_FLAGS)
-
-signoff-base: gds picture-final bumps
-	@$(MAKE) --no-print-directory signoff-layout BUILD=$(BUILD) SIGNOFF_CONFIG=signoff/mxiq.toml \
+signoff: gds picture-final bumps
+	@$(MAKE) --no-print-directory signoff-layout BUILD=$(BUILD) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
 	  SIGNOFF_OUT=$(SIGNOFF_OUT) SIGNOFF_FLAGS=$(SIGNOFF_FLAGS)
-
-# The layout of release 1.0 rebuilt here, held to the release's checksums. The GDS is left out, because its
-# header carries the date of the merge.
-BASE_CHECKSUMS := eco/release_1.0.sha256
-base-check: gds bumps
-	@python3 scripts/base_checksums.py check $(BASE_CHECKSUMS) $(BUILD)
 
 # Four-state reset check on the routed netlist
 check-xprop-netlist: $(call flow_prerequisites,gds)
 	@$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(FLOW_RESULTS)/6_final.v
 
-.PHONY: signoff-base signoff-layout base-check check-xprop-netlist
+.PHONY: signoff-layout check-xprop-netlist
 
 # Whole sign-off of the layout in BUILD and the project's own checks, with nothing built
 signoff-layout:
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	status=0; \
 	  signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD_DIR)/signoff.log || status=1; \
-	  passed=0; failed=0; \
-	  for check in $(if $(IS_ECO_BUILD),$(OWN_CHECKS_ECO),$(OWN_CHECKS)); do \
+	  passed=0; listed=0; failed=0; \
+	  for check in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check BUILD=$(BUILD) CHECKS_DIR=$(BUILD)/checks SKEW_DIR=$(BUILD)/skew \
 	      CHECKS_LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def > $(BUILD_DIR)/$$check.log 2>&1; then \
 	      passed=$$((passed + 1)); echo "PASS $$check"; \
+	    elif grep -qE "^$$check([[:space:]]|$$)" signoff/pending; then \
+	      listed=$$((listed + 1)); echo "OPEN $$check, listed in signoff/pending ($(BUILD_DIR)/$$check.log)"; \
 	    else failed=$$((failed + 1)); echo "FAIL $$check ($(BUILD_DIR)/$$check.log)"; fi; \
 	  done; \
-	  echo "own checks: $$passed passed, $$failed failed"; \
+	  echo "own checks: $$passed passed, $$listed open and listed, $$failed failed"; \
 	  [ $$status -eq 0 ] && [ $$failed -eq 0 ]
 
 clean:

@@ -19,12 +19,12 @@ CI_FLOW_VARS := BUILD=$(CI_DIR)/flow THREADS=$(CI_THREADS) NUM_CORES=$(CI_THREAD
 
 # Steps in the order of the report
 # Every step after check-place reads the flow's results, so none of them runs once the flow has failed.
-CI_STEPS := ci-function ci-eco-function check-place ci-early check-floorplan check-floorplan-fault check-vt check-vt-fault equiv \
+CI_STEPS := ci-function check-place ci-early check-floorplan check-floorplan-fault check-vt check-vt-fault equiv \
   equiv-fault
-CI_PLACED_STEPS := $(filter-out ci-function ci-eco-function check-place,$(CI_STEPS))
+CI_PLACED_STEPS := $(filter-out ci-function check-place,$(CI_STEPS))
 CI_STEP_TARGETS := $(addprefix ci-step-,$(CI_STEPS))
 
-.PHONY: ci ci-function ci-eco-function ci-early equiv equiv-fault $(CI_STEP_TARGETS)
+.PHONY: ci ci-function ci-early equiv equiv-fault $(CI_STEP_TARGETS)
 
 ci:
 	@rm -rf $(CI_LOGS) $(CI_RESULTS) && mkdir -p $(CI_LOGS) $(CI_RESULTS)
@@ -43,15 +43,14 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Order of the steps
-# The function sign-off runs beside the flow, then that of the patched copy, and the early sign-off starts once
-# the layout is placed, beside the short checks. The equivalence waits for both function sign-offs as well, so
-# that no more than 12 threads run at once (4 and 7 and one short check, then 7 and 4).
+# The function sign-off runs beside the flow, and the early sign-off starts once the layout is placed, beside the
+# short checks. The equivalence waits for the function sign-off as well, so that no more than 12 threads run at
+# once (4 and 7 and one short check, then 7 and 4).
 ci-step-ci-early ci-step-check-floorplan: ci-step-check-place
 ci-step-check-floorplan-fault: ci-step-check-floorplan
 ci-step-check-vt: ci-step-check-floorplan-fault
 ci-step-check-vt-fault: ci-step-check-vt
-ci-step-ci-eco-function: ci-step-ci-function
-ci-step-equiv: ci-step-check-vt-fault ci-step-ci-eco-function
+ci-step-equiv: ci-step-check-vt-fault ci-step-ci-function
 ci-step-equiv-fault: ci-step-equiv
 
 # One step with its log, result, start and time
@@ -85,17 +84,6 @@ ci-function:
 	  status=$$?; \
 	python3 scripts/signoff_verdict.py $(CI_DIR)/signoff-function/report.json --verdicts PARTIAL,OPEN \
 	  --checks $(FUNCTION_CHECKS) && [ $$status -eq 0 ]
-
-# Function checks of release 1.1 on the patched copy of the RTL and testbench
-CI_ECO_DIR := $(CI_DIR)/eco
-ECO_FUNCTION_CHECKS := lock,design,bench
-ci-eco-function:
-	@$(MAKE) --no-print-directory eco-copy BUILD=$(CI_ECO_DIR)
-	@status=0; \
-	signoff run signoff/mxiq_eco.toml -D build=$(CI_ECO_DIR) -j $(CI_FUNCTION_JOBS) --only $(ECO_FUNCTION_CHECKS) \
-	  --out $(CI_DIR)/signoff-eco-function || status=$$?; \
-	python3 scripts/signoff_verdict.py $(CI_DIR)/signoff-eco-function/report.json --verdicts PARTIAL,OPEN \
-	  --checks $(ECO_FUNCTION_CHECKS) && [ $$status -eq 0 ]
 
 # Early sign-off of the placed layout, whose best verdict is PARTIAL
 ci-early:

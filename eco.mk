@@ -1,20 +1,15 @@
-# Metal-only ECO with the spare cells on the routed layout of release 1.0, and the checks of the changed layout
+# Metal-only ECO with the spare cells on a routed layout, and the checks of the ECO scripts
 
-# The routed build that is changed, and the change list. The changed layout is laid out in the ECO build as a flow
+# The routed build that is changed, by default the build itself, which the planted change lists read. A change
+# list must be named (ECO_LIST), and BUILD then names the ECO build. The changed layout is laid out in the ECO build as a flow
 # build would be, with the start layout and the release files that the change keeps beside it, so that sign-off and
 # the own checks read it as they read a flow build.
-ECO_FROM ?= build/flow
-ECO_BUILD ?= $(BUILD)-eco
-ECO_LIST ?= eco/apb.eco
+ECO_FROM ?= $(BUILD)
 ECO_FROM_RESULTS = $(abspath $(ECO_FROM))/results/asap7/mxiq/base
 ECO_THREADS ?= 8
 # Routing layers of the flow's settings, and the platform's lowest clock layer
 ECO_LAYER = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
 ECO_MIN_CLK_ROUTING_LAYER ?= M4
-ECO_SIGNOFF_OUT ?= $(BUILD)/signoff-only/mxiq_eco
-# The checks that a metal-only change can move, for runs while working. clocks is left out: it waits for
-# sign-off's audit of the constraints (about 90 minutes), and the change touches no clock net.
-ECO_SIGNOFF_CHECKS ?= frozen,equiv,rtl,slack,corners,electrical,parasitics,routing,placement,goals
 
 # $(1) change list, $(2) folder of the changed layout, $(3) log, $(4) routed layout (the start by default)
 define eco_run
@@ -26,8 +21,8 @@ endef
 
 # Patched copy of the RTL, the testbench and the hand-off's BIST description
 # The change of the function stands as patches in eco/, which apply to a copy in the ECO build, so that rtl/, tb/
-# and doc/handoff/ stay those of release 1.0. The copy has its own design description, which names its files, and
-# its synthesized netlist is the reference of the equivalence proof; it is never laid out. The register tables of
+# and doc/handoff/ stay those of the layout that is changed. The copy has its own design description, which names
+# its files, and its synthesized netlist is the reference of the equivalence proof; it is never laid out. The register tables of
 # the copy's BIST description are written again from the copy's RTL.
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPY = $(BUILD_DIR)/patched
@@ -53,11 +48,12 @@ eco-synth: eco-copy
 	  $(SYNTH_CMD) > $(BUILD_DIR)/synth/synth.log 2>&1 || { tail -20 $(BUILD_DIR)/synth/synth.log; exit 1; }
 	@$(call synth_summary,$(BUILD_DIR)/synth/synth.log)
 
-.PHONY: eco eco-fault eco-guard-fault eco-signoff
+.PHONY: eco eco-fault eco-guard-fault
 
 # Release files that the change leaves as they were: the placement that the floorplan and Vt checks read, the
 # bump sites, the constraints of the filled layout and the final DEF as the start of the frozen check
 eco:
+	@test -n "$(ECO_LIST)" || { echo "eco: name the change list with ECO_LIST"; exit 1; }
 	@test -f $(ECO_FROM_RESULTS)/6_final.odb || { echo "eco: no routed layout in $(ECO_FROM_RESULTS)"; exit 1; }
 	@test "$(BUILD_DIR)" != "$(abspath $(ECO_FROM))" || { echo "eco: BUILD must not be the build that is changed"; exit 1; }
 	@rm -rf $(BUILD_DIR) && mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
@@ -107,8 +103,3 @@ eco-guard-fault:
 	@grep -q "^synth: refused, .* is an ECO build" $(ECO_GUARD_LOG) || \
 	  { echo "eco-guard-fault: the make failed for another reason ($(ECO_GUARD_LOG))"; exit 1; }
 	@echo "eco-guard-fault: the flow's first stage was refused in an ECO build, as it must be"
-
-# Checks of the changed layout while working, each call into a folder of its own
-eco-signoff:
-	@mkdir -p $(dir $(ECO_SIGNOFF_OUT))
-	signoff run signoff/mxiq_eco.toml -D build=$(BUILD) --only $(ECO_SIGNOFF_CHECKS) --out $(ECO_SIGNOFF_OUT)

@@ -11,3 +11,20 @@ build = "build/flow"
 synth = "$build/synth/mxiq.v"
 def = "$build/results/asap7/mxiq/base/6_final.def"
 gds = "$build/results/asap7/mxiq/base/6_final.gds"
+
+# Planted faults in the APB register block's answer to writes to read-only registers, each reverting one term,
+# which the testbench must catch. Sign-off draws its mutants over the whole RTL, so few of them land there.
+[[fault]]
+name = "apb_id_status_write_ignored"
+build = '''sed -i "s/ || word > WORD_STATUS || read_only_write;/ || word > WORD_STATUS;/" rtl/mxiq_apb.sv && ! grep -q "|| read_only_write;" rtl/mxiq_apb.sv'''
+fails = "bench"
+
+[[fault]]
+name = "apb_fail_cycles_write_ignored"
+build = '''sed -i "s/error_q <= write_q \&\& sel_q != SEL_CTRL;/error_q <= 1'b0;/" rtl/mxiq_apb.sv && ! grep -q "sel_q != SEL_CTRL" rtl/mxiq_apb.sv'''
+fails = "bench"
+
+[[fault]]
+name = "apb_revision_0x01"
+build = '''sed -i "s/BANK_COUNT, 8'h02}/BANK_COUNT, 8'h01}/" rtl/mxiq_apb.sv && grep -q "BANK_COUNT, 8'h01}" rtl/mxiq_apb.sv'''
+fails = "bench"
