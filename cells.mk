@@ -46,3 +46,18 @@ cell-breakdown-fault:
 	@if grep -q "Stage 3_4_place_resized is not in the stage list" $(CELLS_DIR)/fault.log; then \
 	  echo "cell-breakdown-fault: the breakdown failed without the 3_4_place_resized stage, as it must"; \
 	else echo "cell-breakdown-fault: the run failed for another reason ($(CELLS_DIR)/fault.log)"; exit 1; fi
+
+# Design repair of global placement by the limit that each repaired net broke, from the cell lists of
+# cell-breakdown: the repair cells are taken out again on the placed database and the original nets read alone.
+REPAIR_STAGE ?= 3_3_place_gp
+REPAIR_EARLIER_STAGE ?= 3_2_place_iop
+REPAIR_TOP ?= 20
+.PHONY: repair-causes
+repair-causes:
+	@test -f $(CELLS_DIR)/$(REPAIR_EARLIER_STAGE).cells || { echo "repair-causes: run make cell-breakdown first"; exit 1; }
+	@LAYOUT_DB=$(CELLS_RESULTS)/$(REPAIR_STAGE).odb CHECK_LIB_FILES="$(CHECK_LIB_FILES)" MODE_SDC=$(abspath $(FLOW_SDC)) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) EARLIER_CELLS=$(abspath $(CELLS_DIR))/$(REPAIR_EARLIER_STAGE).cells \
+	  REPAIR_PATTERN='rebuffer*' REPAIR_REPORT=$(abspath $(CELLS_DIR))/repair_causes.rpt REPAIR_TOP=$(REPAIR_TOP) \
+	  $(PNR_TOOL) -threads $(CELLS_THREADS) -exit $(abspath flow/repair_causes.tcl) > $(CELLS_DIR)/logs/repair_causes.log 2>&1 || \
+	  { tail -5 $(CELLS_DIR)/logs/repair_causes.log; exit 1; }
+	@cat $(CELLS_DIR)/repair_causes.rpt
