@@ -66,6 +66,7 @@ set rules {
   4_1_cts            {clkbuf_* clock_*}                   {clock tree}
   4_1_cts            {remap* rebuffer* load_slew*}        {setup repair}
   4_1_cts            {hold*}                              {hold repair}
+  4_cts              {remap* rebuffer* load_slew*}        {setup repair}
   4_cts              {hold*}                              {hold repair}
   5_1_grt            {load_slew*}                         {design repair}
   5_1_grt            {remap* rebuffer*}                   {setup repair}
@@ -189,6 +190,14 @@ dict for {name cell_area} $current {
 dict for {name origin} $first {
   if {[lindex $origin 1] eq "unclassified"} { lappend unclassified [list $name {*}$origin] }
 }
+
+# Step of every final cell, for the power by step
+set steps_list [open $cells_dir/$stage.steps w]
+dict for {name cell_area} $current {
+  lassign [dict get $first $name] first_stage step
+  puts $steps_list [list $name $step $first_stage]
+}
+close $steps_list
 set all_steps [concat $placed_steps {{taps and end caps} {fill and decap} macros}]
 say "Cells of $stage by the step and stage that added them. Inserted counts every cell that the step put in,"
 say "also those that later steps removed."

@@ -156,6 +156,16 @@ packages of releases 1.0 and 1.1, and ``r13_handoff_compare.txt`` compares the t
      - 0 router, 0 deck
      - 93,196 placed, no cell added, removed, moved or resized
      - 80,061
+   * - `r14 <r14_measure.rst>`_
+     - b6f9394 (release 1.1 folded in), flow of release 1.0; and the layout of release 1.1
+     - GDS with the unchanged flow; cell breakdown, repair causes and sign-off's ``--only power`` of both layouts
+     - +25.2
+     - 0
+     - +26.3 / +1.0 (shift)
+     - 138
+     - 0 router
+     - 92,089 placed, 25,198 added in layout
+     - 80,061
    * - r08x (in the r08 record)
      - bc44c57, 0f246b2 with ``SCAN_RESTITCH = 1``
      - GDS, scan chains stitched again after the tree
