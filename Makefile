@@ -59,7 +59,7 @@ FLOW_LOGS := $(BUILD_DIR)/logs/asap7/mxiq/base
 FLOW_REPORTS := $(BUILD_DIR)/reports/asap7/mxiq/base
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/fences.tcl flow/collar_fence.tcl flow/reset_sync.tcl flow/place_repair.tcl flow/port_buffers.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/export_def.tcl
-CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/shift_hold.tcl constraints/shift.sdc
+CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/shift_repair.tcl constraints/shift.sdc
 ORFS = cd $(BUILD_DIR) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(BUILD_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) \
   $(FLOW_TOOL_VARS)
@@ -141,7 +141,9 @@ picture: place
 # macro or an unconnected supply fails it.
 CHECK_LIB_FILES := $(filter-out %SEQ_SLVT%,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_[LR]VT_SS_nldm_2*.lib*)) \
   $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeregfile_32x46.lib
-FAST_LIB_FILES := $(filter-out %SEQ_SLVT%,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_[LR]VT_FF_nldm_2*.lib*)) \
+# At FF the platform's SIMPLE_RVT file of 211120 is a link to that of 250407, so the pattern finds one library
+# twice; it is read once, from the file that sign-off reads.
+FAST_LIB_FILES := $(filter-out %SEQ_SLVT% %_250407.lib.gz,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_[LR]VT_FF_nldm_2*.lib*)) \
   $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeregfile_32x46.lib
 HOLD_SLACK_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk)
 DONT_USE_CELLS := $(shell sed -n 's/^override export DONT_USE_CELLS = //p' flow/config.mk)
@@ -176,13 +178,13 @@ cts: place
 	  $(ORFS) do-cts && \
 	  LAYOUT_DB=$(FLOW_RESULTS)/4_cts.odb SHIFT_SDC=$(abspath constraints/shift.sdc) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SLOW_LIBS="$(CHECK_LIB_FILES)" FAST_LIBS="$(FAST_LIB_FILES)" HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
-	  DONT_USE_CELLS="$(DONT_USE_CELLS)" $(PNR_TOOL) -exit $(abspath flow/shift_hold.tcl) > $(FLOW_LOGS)/4_2_shift_hold.log 2>&1)
+	  DONT_USE_CELLS="$(DONT_USE_CELLS)" $(PNR_TOOL) -exit $(abspath flow/shift_repair.tcl) > $(FLOW_LOGS)/4_2_shift_repair.log 2>&1)
 
 groute: cts
 	$(call stage,groute,$(STAMPS)/cts,$(FLOW_RESULTS)/5_1_grt.odb,$(ORFS) do-5_1_grt)
 
 route: groute
-	$(call stage,route,$(STAMPS)/groute $(ROUTE_TOOL_HOOKS),$(FLOW_RESULTS)/5_route.odb,\
+	$(call stage,route,$(STAMPS)/groute $(ROUTE_TOOL_HOOKS) constraints/shift.sdc,$(FLOW_RESULTS)/5_route.odb,\
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Final report, GDS merge and the final DEF that sign-off reads

@@ -10,10 +10,9 @@ HANDOFF_THREADS ?= 4
 HANDOFF_RESULTS = $(abspath $(HANDOFF_FROM))/results/asap7/mxiq/base
 HANDOFF_MODES := func bist shift
 
-# Libraries of each corner. The platform also has a later SIMPLE_RVT library at FF, whose delays would replace
-# those of the first if both were read; sign-off reads only the first.
+# Libraries of each corner
 HANDOFF_LIBS_ss = $(CHECK_LIB_FILES)
-HANDOFF_LIBS_ff = $(filter-out %_250407.lib.gz,$(FAST_LIB_FILES))
+HANDOFF_LIBS_ff = $(FAST_LIB_FILES)
 
 # Active power of each macro in mW, the specification's estimates
 MACRO_POWER := fakeram7_64x256=3.0 fakeregfile_32x46=0.8

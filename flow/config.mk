@@ -12,6 +12,8 @@ export DESIGN_NICKNAME = mxiq
 export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
 export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
 export FLOW_SDC = $(SDC_FILE)
+# The shift mode's constraints, for the repairs of the paths that only test mode opens
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
 export NUM_CORES = 8
 
 # Libraries
@@ -26,7 +28,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # DFFHQx4 has no scan twin, so it is barred beside the platform's own list, which would otherwise replace this one.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# The clock gates may be sized, but not to the twice as large DC cells. Synthesis puts in the smallest gate, which
+# drives its dozen flops only through buffers, and with every gate barred from sizing the tree builder hung 2,037 of
+# its 2,743 buffers behind the 1,436 gates (run r14).
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*DC_ASAP7* DFFHQx4*
 
 # Floorplan
 export OUTLINE_UTILIZATION = 48
@@ -65,9 +70,9 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 # Scan chains stitched again after the tree, in the order of its leaves, ahead of hold repair (flow/scan_restitch.tcl).
-# Off: in run r08x it took the hold buffers from 4,806 to 1,484, but hold repair then put a buffer between ld_valid and
-# its port buffer, and the routed block read 19 ps less setup at SS.
-export SCAN_RESTITCH = 0
+# Stitched by place before the tree, neighbours on a chain hang on branches that part 130 ps up the tree, and shift
+# hold repair padded 3,976 of their links (run r14).
+export SCAN_RESTITCH = 1
 
 # Routing
 export MIN_ROUTING_LAYER = M2

@@ -58,6 +58,27 @@ proc restitch_remove_dead {net} {
   odb::dbNet_destroy $net
 }
 
+# Pin that the last flop of a chain drives towards its scan output: the input of the first buffer or inverter on
+# the way, or the port itself where repair has taken the buffer out. The cells on the way stay, so the new last
+# flop reaches the port with the polarity that the old one had.
+proc restitch_end_pin {chain last_flop} {
+  set pin [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
+  set net [$pin getNet]
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      utl::error FLW 993 "scan_out\[$chain\] is not driven from the last flop of its chain"
+    }
+    set cell [$driver getInst]
+    if {[$cell getName] eq [$last_flop getName]} { return $pin }
+    if {![regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} {
+      utl::error FLW 994 "[$cell getName] between the chain and scan_out\[$chain\] is no buffer, delay cell or inverter"
+    }
+    set pin [$cell findITerm A]
+    set net [$pin getNet]
+  }
+}
+
 # Chains as they stand, from each scan input
 set chains {}
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -87,10 +108,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set flops [lindex $chains $chain]
   set first_si [[lindex $flops 0] findITerm SI]
   set chain_in [$first_si getNet]
-  set scan_out_buffer [$block findInst "scan_out_buffer$chain"]
-  if {$scan_out_buffer eq "NULL"} {
-    utl::error FLW 993 "No scan_out_buffer$chain"
-  }
+  set end_pin [restitch_end_pin $chain [lindex $flops end]]
 
   # The APB flops lead, as in the first stitch, and a chain must not end on a synchronizer's first stage.
   set keyed {}
@@ -112,7 +130,6 @@ for {set chain 0} {$chain < 16} {incr chain} {
     if {[$si getNet] ne "NULL"} { dict set old_nets [[$si getNet] getName] 1 }
     $si disconnect
   }
-  set end_pin [$scan_out_buffer findITerm A]
   dict set old_nets [[$end_pin getNet] getName] 1
   $end_pin disconnect
 
