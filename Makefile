@@ -266,7 +266,8 @@ SIGNOFF_FLAGS ?= --record
 SIGNOFF_CONFIG ?= signoff/mxiq.toml
 OWN_CHECKS := check-xprop check-xprop-fault check-scan check-scan-fault check-collar check-collar-fault \
   check-observation check-observation-fault check-floorplan check-floorplan-fault check-vt check-vt-fault \
-  ir-groups ir-groups-fault clock-skew clock-skew-fault check-xprop-netlist eco-guard-fault eco-fault
+  ir-groups ir-groups-fault clock-skew clock-skew-fault check-xprop-netlist eco-guard-fault eco-fault check-cells \
+  check-cells-fault
 
 signoff: gds picture-final bumps
 	@$(MAKE) --no-print-directory signoff-layout BUILD=$(BUILD) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
@@ -286,7 +287,7 @@ signoff-layout:
 	  passed=0; listed=0; failed=0; \
 	  for check in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check BUILD=$(BUILD) CHECKS_DIR=$(BUILD)/checks SKEW_DIR=$(BUILD)/skew \
-	      CHECKS_LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def > $(BUILD_DIR)/$$check.log 2>&1; then \
+	      CELLS_DIR=$(BUILD)/cells CHECKS_LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def > $(BUILD_DIR)/$$check.log 2>&1; then \
 	      passed=$$((passed + 1)); echo "PASS $$check"; \
 	    elif grep -qE "^$$check([[:space:]]|$$)" signoff/pending; then \
 	      listed=$$((listed + 1)); echo "OPEN $$check, listed in signoff/pending ($(BUILD_DIR)/$$check.log)"; \

@@ -61,3 +61,20 @@ repair-causes:
 	  $(PNR_TOOL) -threads $(CELLS_THREADS) -exit $(abspath flow/repair_causes.tcl) > $(CELLS_DIR)/logs/repair_causes.log 2>&1 || \
 	  { tail -5 $(CELLS_DIR)/logs/repair_causes.log; exit 1; }
 	@cat $(CELLS_DIR)/repair_causes.rpt
+
+# Targets for the cells that layout adds, on the breakdown of the build, and the same check on the breakdown of
+# release 1.1's layout, which it must fail
+CELLS_ADDED_TARGET := 20000
+SCAN_HOLD_TARGET := 1000
+.PHONY: check-cells check-cells-fault
+check-cells: cell-breakdown
+	@python3 scripts/check_cells.py --added $(CELLS_ADDED_TARGET) --scan-hold $(SCAN_HOLD_TARGET) $(CELLS_DIR)/cell_breakdown.rpt
+
+check-cells-fault:
+	@if python3 scripts/check_cells.py --added $(CELLS_ADDED_TARGET) --scan-hold $(SCAN_HOLD_TARGET) \
+	  tests/faults/cell_breakdown_release_1.1.rpt > $(CELLS_DIR)/fault.log 2>&1; then \
+	  echo "check-cells-fault: the check passed the layout of release 1.1"; exit 1; fi
+	@cat $(CELLS_DIR)/fault.log
+	@grep -q "cells over the target" $(CELLS_DIR)/fault.log && grep -q "scan hold buffers over the target" $(CELLS_DIR)/fault.log || \
+	  { echo "check-cells-fault: the check failed for another reason ($(CELLS_DIR)/fault.log)"; exit 1; }
+	@echo "check-cells-fault: the check failed on the layout of release 1.1, as it must"
