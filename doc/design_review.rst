@@ -237,11 +237,11 @@ The change and its tests:
      - r11, r12
    * - ``ID``, ``STATUS`` written
      - Error, read data 0, no effect, 0 wait states, whatever the byte strobes; the register reads back unchanged.
-     - ``bist`` before the first run, and after it for ``STATUS``; fault ``eco_id_status_write_ignored``
+     - ``bist`` before the first run, and after it for ``STATUS``; fault ``eco_id_status_write_ignored`` (``apb_id_status_write_ignored`` from release 1.2 on)
      - r11, r12
    * - ``FAIL``, ``CYCLES`` written
      - Error after the crossing, with the wait states of a read; the results of the last run read back unchanged.
-     - ``bist`` before and after the first run; fault ``eco_fail_cycles_write_ignored``
+     - ``bist`` before and after the first run; fault ``eco_fail_cycles_write_ignored`` (``apb_fail_cycles_write_ignored``)
      - r11, r12
    * - ``FAIL`` written during a run
      - Error; the run goes on and ends with its usual results and cycle count.
@@ -261,5 +261,71 @@ The change and its tests:
      - r11, r12
    * - Revision 0x02
      - ``ID`` reads 0x4D51_0802 at 8 banks.
-     - The start-up of every run; fault ``eco_revision_0x01``
+     - The start-up of every run; fault ``eco_revision_0x01`` (``apb_revision_0x01``)
      - r11, r12
+
+Release 1.2
+-----------
+
+Release 1.2 lays out the function of release 1.1 again, in the same outline and pins and under the same limits, to
+give back the area and power that the layout of releases 1.0 and 1.1 added (specification, section Release 1.2).
+Its plan had the same kind of reading before work began, and RC-1 to RC-8 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 28 20 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - RC-1
+     - serious
+     - A recovery goal still missed after three attempts is listed in signoff/pending. ``--release`` fails on every listed row, so the release call ends in SIGNOFF FAIL and stops before the hand-off.
+     - ``make release`` counts the sign-off rows of signoff/pending and runs the whole sign-off without ``--release`` while one is listed, so that it ends in SIGNOFF OPEN with exactly those rows. An own check that misses and is listed under a key without a colon is reported open, and the call goes on to the hand-off.
+     - The release call's record: SIGNOFF PASS with ``--release``, or OPEN with exactly the listed rows
+     - release.mk and Makefile at b6f9394; the release call is still to come
+   * - RC-2
+     - serious
+     - Once the change of release 1.1 stands in ``rtl/`` and ``tb/``, ``make ci`` still copies the tree and applies the eco/ patches, which patch reports as already applied, and ``make signoff`` starts with the checksums of release 1.0, which the new netlist fails.
+     - The fold commit took the ECO copy out of CI and pointed ``make signoff`` and ``make release`` at the new layout; the patches, the change list of 1.1 and the checksums of 1.0 stay at commit 98cbe0c.
+     - CI on the fold commit; ``make signoff`` from a clean checkout
+     - CI passed 9 of 9 at b6f9394; the whole ``make signoff`` is still to come
+   * - RC-3
+     - serious
+     - The power baseline could come from the layout of release 1.1 or from a fresh layout of the folded RTL, which differ by 1.1 mW, and the power window and workload are the project's own settings, so a quieter part of the workload could meet the goal.
+     - The baseline is sign-off's power check on the released layout of 1.1, written into the goal as a number (45.68 mW, 90% of 50.765 mW) with its run; the power settings stay as release 1.1 has them.
+     - The record of run r14; the goal's comment in ``signoff/mxiq.toml``
+     - r14
+   * - RC-4
+     - serious
+     - The new layout moves cell area and power by more than the 2% that ``record`` allows, and ``--release`` can't record, so a first release call would fail ``record`` after some 140 minutes.
+     - A whole ``make signoff`` with ``--record`` on the final flow commit, with its row of runs/signoff.csv committed, in the session before the release call.
+     - The recording run and the release call's ``record`` check
+     - to come
+   * - RC-5
+     - serious
+     - With the testbench locked, a sign-off at release 1.0's or 1.1's commit fails ``lock``, and after the fold ``make gds`` on the mainline builds the new RTL, so the README's commands for rebuilding 1.0 were wrong.
+     - The README gives, for each earlier release, the commit and commands that rebuild its layout, and says that its sign-off stands on run r09 or r13.
+     - The README at every landing
+     - b6f9394 on
+   * - RC-6
+     - minor
+     - The loss of run r08x, a hold buffer between ``ld_valid`` and its port buffer, can't be mended by raising the input's minimum delay, which the specification sets at 0.
+     - The buffer's place is the fix. The wires from the input ports to their buffers are kept from repair, and the shift mode's setup repair at the tree, which sees 10 ns of period, changes only failing paths, since a repair of the whole design there moved 12,422 cells against the functional timing.
+     - Run r15: no hold buffer on the wires of ``ld_valid`` with the chains stitched after the tree
+     - r15
+   * - RC-7
+     - minor
+     - The locked pending list, copied in beside signoff/pending, stops every sign-off run with two lists of open items.
+     - The lock is copied in with ``--exclude pending``.
+     - CI (``lock``)
+     - b6f9394 on
+   * - RC-8
+     - minor
+     - A target of 13,100 um2 of cells comes to 47.99% by a rounded tap area.
+     - The target is sign-off's own ``utilisation_pct``, at most 48.0.
+     - The ``goals`` check
+     - 79cfb05

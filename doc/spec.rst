@@ -354,8 +354,14 @@ reset synchronizers, which have an asynchronous set or clear and no scan twin in
 
 The chains are stitched by location after global placement, in 16 stripes of equal count from south to north, and
 each starts and ends on the east edge at its own ``scan_in`` and ``scan_out`` bit. No chain ends on a synchronizer.
-Clock gates are ``ICGx1_ASAP7_75t_R`` behind a wrapper, and the layout moves the test enable of every gate that
-synthesis infers (1,433 in flow commit aab4334) onto ``scan_en``.
+Once the clock tree is built, each chain is stitched again in the order of the tree (``flow/scan_restitch.tcl``): it
+keeps its flops, its ports and its stripe, the APB flops lead as before, and the rest follow their clock paths, so
+that flops on one leaf, and leaves on one branch, follow each other. Stitched by location alone, neighbours on a
+chain hung on branches that part a median 130 ps up the tree, and hold repair padded 3,976 of their links (run r14);
+stitched again, 53 (run r15). ``make check-scan`` shifts every chain of the routed netlist, and the hand-off's scan
+description is written from it. Clock gates are ``ICGx1_ASAP7_75t_R`` behind a wrapper in synthesis, which layout
+sizes (section Clock tree), and the layout moves the test enable of every gate that synthesis infers (1,436 on the
+RTL of release 1.2) onto ``scan_en``.
 
 Each collar folds its macro's input pins through XOR trees into observation flops (``obs_q``, eight for a bank macro
 and four for a payload macro, 136 in all), and the read-data registers behind the crossbar are scan flops, so the
@@ -566,6 +572,13 @@ root would lower neither, so the tree builder's tree is the structure of the blo
 placement by some tens of picoseconds (332.6 ps on average at SS in run r07, 344.7 ps in run r08), and the port budgets
 follow it, since they count from the mean arrival.
 
+The figures above are those of release 1.0's layout. Synthesis puts in 1,436 clock gates, all ``ICGx1``, which
+drives its eleven flops or so only through buffers. Up to release 1.1 the flow barred every gate from sizing, and the
+tree builder hung 2,037 of its 2,743 buffers behind the gates, with leaves of three or six flops (run r14). From
+release 1.2 on the tree builder sizes the gates (``ICGx2`` to ``ICGx4``, the double-height ``DC`` gates stay barred),
+and they drive their flops directly: 530 tree buffers, 321 to 347 ps of latency at SS, and 1.6 mW less clock power
+in the workload (run r15).
+
 The macros' clock pins are taken off the clock before the tree is built, so that the builder does not make them a
 tree of their own. Afterwards each of the 20 macro clock pins (one on each bank macro, two on each payload macro) is
 driven by its own copy of the buffer that drives the nearest register leaf, fed from the same net and placed in the
@@ -728,7 +741,9 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit bc44c57. From then on an RTL change needs a reason from a report, a review or a failing
-test. At the freeze every run of the testbench passes, coverage is 99.4% of lines and 98.5% of branches, 30 of 30
+test. Commit b6f9394 folds the change of release 1.1 (section Release 1.1) into ``rtl/`` and ``tb/``, and its RTL is
+the RTL of release 1.2. A later change of the RTL needs a reason from a report, such as a fanout that a register in
+the RTL would cut, and must keep the function exactly. At the freeze every run of the testbench passes, coverage is 99.4% of lines and 98.5% of branches, 30 of 30
 mutants and 20 of 20 control mutants are caught, and the routed layout meets setup and hold in the flow's own
 timing.
 
