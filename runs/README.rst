@@ -166,6 +166,16 @@ packages of releases 1.0 and 1.1, and ``r13_handoff_compare.txt`` compares the t
      - 0 router
      - 92,089 placed, 25,198 added in layout
      - 80,061
+   * - `r15 <r15_recovery.rst>`_
+     - b6f9394 RTL; flow 79cfb05 (clock gates sized, chains stitched after the tree, shift mode repaired) and tries beside it
+     - GDS at 4 threads for each try; sign-off's ``--only power`` of the candidates
+     - +29.2
+     - 0
+     - +33.5 / +10.5
+     - 181
+     - 0 router
+     - 86,064 placed, 19,034 added in layout
+     - 80,061
    * - r08x (in the r08 record)
      - bc44c57, 0f246b2 with ``SCAN_RESTITCH = 1``
      - GDS, scan chains stitched again after the tree
