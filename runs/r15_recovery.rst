@@ -27,7 +27,8 @@ spend        icg, restitch, shift repairs, and    22,744    1,412 (108)      48.
              placement that gives slack for area
 combined     icg, restitch, shift repairs         19,034    674 (53)         47.9   +29.2        +10.5    47.690
 rec          combined, recovery after routing     19,087    674 (53)         47.7   -6.5         +4.9     47.091
-rec2         as rec, with a 30 ps setup margin    nothing recovered: the same layout as combined
+rec2         as rec, with a 30 ps setup margin;   19,034    674 (53)         47.9   +29.2        +10.5    not run
+             nothing recovered
 k0rec        combined, keep0 and recovery         16,626    977              47.6   +0.7         +12.1    47.530
 ===========  ===================================  ========  ===============  =====  ===========  =======  =========
 
