@@ -647,10 +647,34 @@ paths, keeping its flops, ports and stripe. On the placement of run r08 it took 
 every chain still shifted in ``make check-scan``, and the wire grew 2%, but the routed block read +24.9 ps of setup at
 SS against +44.1 ps (run r08x). The clock was within 1.1 ps of run r08's. The loss came from hold repair, which this
 time put a buffer (42 ps at SS) between ``ld_valid`` and its port buffer, on the path of the worst setup endpoints.
-Which hold path it was put there for was not traced. Until the valid inputs' hold is met apart from their long paths,
-the switch (``SCAN_RESTITCH``) stays off. Every endpoint
-with a hold buffer ends well above the 10 ps margin (a median of 30 to 54 ps), because each repair round pads what the
-previous one left.
+Which hold path it was put there for was not traced. Every endpoint with a hold buffer ends well above the 10 ps
+margin (a median of 30 to 54 ps), because each repair round pads what the previous one left.
+
+From release 1.2 on the switch is on, the tree builder sizes the clock gates (section Clock tree), and the paths that
+only test mode opens are repaired under the shift constraints after the tree, on failing paths alone, and again
+after detailed routing. The wires from the input ports to their buffers are kept from repair, so hold delay for an
+input goes behind its port buffer. Run r14 laid out the RTL of release 1.2 with the flow of release 1.1, and run r15
+with these changes:
+
+=========================  ==================  ==================
+Step                       Run r14             Run r15
+=========================  ==================  ==================
+Port buffers               2,795               2,788
+Hold delay at data ports   1,024               1,023
+Design repair              7,913               8,576
+Setup repair               4,720               4,151
+Clock tree                 2,764               530
+Hold repair                4,691               674
+Spare cells                1,178               1,178
+Added in layout            25,198              19,034
+Placed cells               92,089              86,064
+Utilization after routing  48.8%               47.9%
+=========================  ==================  ==================
+
+Of the 674 hold buffers of run r15, 53 pad scan links, 437 paths from input ports and 135 macro inputs. No hold
+buffer stands on the wires of ``ld_valid``, and setup at SS reads +29.2 ps in the flow's timing. ``make
+check-cells`` holds a build to at most 20,000 cells added and 1,000 hold buffers on scan paths, and fails on the
+breakdown of release 1.1's layout.
 
 Timing budgets
 --------------
@@ -835,3 +859,34 @@ every figure that run r12 recorded for the ECO configuration equal in the ``reco
 r13 carries the checksums of run r12's, so each figure given here for run r12 is also that of the released layout.
 The hand-off package of the changed layout was written and read back by the same call; of its views only the LEF
 abstract equals release 1.0's (runs/r13_release.rst).
+
+The patches, the change list and the checksums of release 1.0 that this section names stand at commit 98cbe0c.
+Commit b6f9394 folds the change into ``rtl/``, ``tb/`` and the hand-off's BIST description, and the ECO scripts
+stay the block's tooling for later changes.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of exactly the function of release 1.1, in the same outline and pins and under the
+same limits, that gives back the area and power that the layout of releases 1.0 and 1.1 added. Its targets,
+against release 1.1:
+
+===================================  ====================  ==============================================
+Figure                               Release 1.1           Release 1.2
+===================================  ====================  ==============================================
+Cells added in layout                29,289                at most 20,000, spare cells included
+Hold buffers on scan paths           4,105                 at most 1,000
+Utilization after routing            49.10%                at most 48.0%, the utilization of the outline
+Power outside the macros             50.765 mW (run r14)   at most 45.68 mW, 90% of release 1.1's
+===================================  ====================  ==============================================
+
+The utilization and power targets are goals of the sign-off configuration, and the two cell counts are checked by
+``make check-cells``. The power is measured as for release 1.1: the ``workload`` run, mode ``func``, the typical
+corner and the macros' estimates. The spare cells stay, and so do the outline and every pin of the LEF abstract.
+
+The changes of the flow are in the sections Clock tree, Scan and Cells added in layout. Run r15 laid the RTL out
+with them: 19,034 cells added, 53 hold buffers on scan paths, 47.9% after routing, and 47.69 mW outside the
+macros, so the power target is missed. The flops' clock pins take 14.3 mW of it in a workload that loads the row
+registers every cycle, and most of the rest is the switching of the crossbars' wires. Placement that gives slack
+for area, recovery after routing and placement that keeps none of its own buffering were tried too (run r15), and
+none met the target without losing the setup margin, so it stands in signoff/pending with its best figure.
