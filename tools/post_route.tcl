@@ -15,3 +15,9 @@ set_mode shift
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
 repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_margin 5
+
+# The test mode's port is held by case analysis in every mode, so no repair so far has seen the slew on the wires
+# that it drives, and sign-off checks slew there all the same. A last pass under the shift constraints, with test
+# mode left free, repairs the limits and the setup of the 10 ns period, and leaves hold to the passes above.
+unset_case_analysis [get_ports test_mode]
+repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -skip_hold
