@@ -30,6 +30,10 @@ rec          combined, recovery after routing     19,087    674 (53)         47.
 rec2         as rec, with a 30 ps setup margin;   19,034    674 (53)         47.9   +29.2        +10.5    not run
              nothing recovered
 k0rec        combined, keep0 and recovery         16,626    977              47.6   +0.7         +12.1    47.530
+pw           combined, synthesis weighted for     21,213    2,135 (77)       47.8   +55.7        +9.2     45.124
+             power by the workload
+mb           combined, clock gates for 32 bits    21,270    1,768 (59)       48.0   +52.2        +3.4     47.479
+             and more only
 ===========  ===================================  ========  ===============  =====  ===========  =======  =========
 
 The combined flow is the flow of commit 79cfb05 and later, and the candidate of release 1.2. Against the folded RTL
@@ -106,10 +110,22 @@ power to 49.56 mW.
 47.69 to 47.09 mW, but it spent the setup slack: the router read +1.2 ps after it, and the flow's timing of the
 filled layout -6.5 ps at SS. Asked to keep 30 ps (rec2), it recovered nothing, since the combined layout has 35 ps.
 
+**Synthesis weighted for power** (pw). Synthesis read the workload run of the testbench, dumped by the simulator,
+and weighed switching against area. In that workload the enables of nearly every gated register are high, so it
+kept 18 of the 1,436 clock gates and put the enables back into the registers' next state. Power fell to 45.12 mW,
+under the goal (clock 6.24 mW), setup rose to +55.7 ps, and 21,213 cells were added (1,679 hold buffers on paths
+from input ports). The specification asks for clock gating, and a block without it draws its full clock power
+whenever the matrix unit is idle, so this is no candidate: the goal would be met by tuning the netlist to the one
+workload that measures it.
+
+**Clock gates only for wide registers** (mb). With gates only where 32 bits or more share an enable, synthesis
+kept 275 gates. Clock power fell to 6.88 mW, but the enables of the narrow registers, now in their logic, took
+combinational power up to 25.93 mW, design repair to 11,057 buffers and utilization over 48%: 47.48 mW in all.
+
 Power
 -----
 
-No try met the goal of 45.68 mW. The flops take 14.3 mW, nearly all of it internal power at their clock pins: the
+No try that keeps the clock gating met the goal of 45.68 mW. The flops take 14.3 mW, nearly all of it internal power at their clock pins: the
 workload moves a row through each of the five ports every cycle, so the port registers, skid rows and band
 registers load every cycle and their gates stay open. Sizing the clock gates took 1.6 mW out of the tree, and
 the other changes 0.15 mW of hold buffers. The rest is switching of the wires of the crossbars, their selects and
