@@ -302,7 +302,7 @@ Its plan had the same kind of reading before work began, and RC-1 to RC-8 are it
    * - RC-4
      - serious
      - The new layout moves cell area and power by more than the 2% that ``record`` allows, and ``--release`` can't record, so a first release call would fail ``record`` after some 140 minutes.
-     - A whole ``make signoff`` with ``--record`` on the final flow commit, with its row of runs/signoff.csv committed, in the session before the release call.
+     - A whole ``make signoff`` with ``--record`` on the final flow commit, with its row of runs/signoff.csv committed before the release call starts.
      - The recording run and the release call's ``record`` check
      - to come
    * - RC-5
