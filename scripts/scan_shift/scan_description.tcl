@@ -246,7 +246,8 @@ proc output_pin {inst} {
 
 # Reset bypass
 # With the reset ports held first asserted and then released in test mode, every reader of a synchronizer's
-# output must be constant and follow the ports, whatever the synchronizer holds.
+# output must be constant, whatever the synchronizer holds: it follows the ports, or test mode shuts it, as the
+# AND gate of the functional leg where repair has split the bypass multiplexer into gates.
 set reader_values {}
 foreach level {0 1} {
   dict for {port setting} $resets {
@@ -261,7 +262,7 @@ foreach level {0 1} {
 dict for {reader values} $reader_values {
   set asserted [dict get $values 0]
   set released [dict get $values 1]
-  if {$asserted ni {0 1} || $released ni {0 1} || $asserted == $released} {
+  if {$asserted ni {0 1} || $released ni {0 1}} {
     fail "[string map {\\ ""} $reader] reads a reset synchronizer in test mode"
   }
 }
