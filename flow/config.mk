@@ -68,6 +68,10 @@ export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_7
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# Hold repair at the tree and at global route aims 10 ps past the 8 ps of hold uncertainty that the constraints
+# hold, because estimated wires read hold at FF better than the routed layout: a scan link into the APB flops,
+# repaired on the tree's placement, lost 10.2 ps by the routed layout in run r15. The repair after routing, on
+# extracted wires, aims 5 ps (tools hook).
 export HOLD_SLACK_MARGIN = 10
 # Scan chains stitched again after the tree, in the order of its leaves, ahead of hold repair (flow/scan_restitch.tcl).
 # Stitched by place before the tree, neighbours on a chain hang on branches that part 130 ps up the tree, and shift
