@@ -176,6 +176,16 @@ packages of releases 1.0 and 1.1, and ``r13_handoff_compare.txt`` compares the t
      - 0 router
      - 86,064 placed, 19,034 added in layout
      - 80,061
+   * - `r16 <r16_signoff.rst>`_
+     - b6f9394 RTL, 764cd36 (the flow of r15)
+     - ``make signoff`` from an empty build: GDS, whole sign-off (FAIL on electrical, goals open), own checks (19 of 21)
+     - +42.3 (sign-off)
+     - 0
+     - +33.1 / +10.3 (sign-off)
+     - 181
+     - 0 router, 0 deck
+     - 86,064 placed, 19,034 added in layout
+     - 80,061
    * - r08x (in the r08 record)
      - bc44c57, 0f246b2 with ``SCAN_RESTITCH = 1``
      - GDS, scan chains stitched again after the tree
