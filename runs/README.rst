@@ -186,6 +186,16 @@ packages of releases 1.0 and 1.1, and ``r13_handoff_compare.txt`` compares the t
      - 0 router, 0 deck
      - 86,064 placed, 19,034 added in layout
      - 80,061
+   * - r17 (in the r16 record)
+     - b6f9394 RTL, a4d822a (the flow of r16 with both fixes)
+     - GDS from an empty build at 8 threads; sign-off ``--only electrical,slack`` (PASS), ``check-scan`` and ``check-cells`` (pass)
+     - +42.3 (sign-off)
+     - 0
+     - not read / +10.3 (sign-off)
+     - not read
+     - not run
+     - 19,052 added in layout
+     - 80,061
    * - r08x (in the r08 record)
      - bc44c57, 0f246b2 with ``SCAN_RESTITCH = 1``
      - GDS, scan chains stitched again after the tree

@@ -53,6 +53,15 @@ with test mode off among them.
 **goals.** The power outside the macros, 47.69 mW against at most 45.68, is listed in signoff/pending (run r15).
 The utilization goal passed at 47.90%.
 
+Check of the fixes (r17)
+------------------------
+
+On commit a4d822a, which holds both fixes, ``make gds THREADS=8`` from an empty build folder and then sign-off's
+``--only electrical,slack`` into a folder of its own: electrical 19 of 19 and slack 63 of 63 passed, with setup
++42.3 ps at SS and hold +10.3 ps at FF as in run r16. On the same layout ``make check-scan`` shifted all 16 chains
+and ``make check-cells`` passed with 19,052 cells added in layout and 53 hold buffers on scan paths (47.9% after
+routing by the breakdown).
+
 What was not run
 ----------------
 
