@@ -292,7 +292,7 @@ Its plan had the same kind of reading before work began, and RC-1 to RC-8 are it
      - Once the change of release 1.1 stands in ``rtl/`` and ``tb/``, ``make ci`` still copies the tree and applies the eco/ patches, which patch reports as already applied, and ``make signoff`` starts with the checksums of release 1.0, which the new netlist fails.
      - The fold commit took the ECO copy out of CI and pointed ``make signoff`` and ``make release`` at the new layout; the patches, the change list of 1.1 and the checksums of 1.0 stay at commit 98cbe0c.
      - CI on the fold commit; ``make signoff`` from a clean checkout
-     - CI passed 9 of 9 at b6f9394; the whole ``make signoff`` is still to come
+     - CI passed 9 of 9 at b6f9394; the whole ``make signoff`` from an empty build ran in runs r16 (764cd36) and r18 (ef61696)
    * - RC-3
      - serious
      - The power baseline could come from the layout of release 1.1 or from a fresh layout of the folded RTL, which differ by 1.1 mW, and the power window and workload are the project's own settings, so a quieter part of the workload could meet the goal.
@@ -304,7 +304,7 @@ Its plan had the same kind of reading before work began, and RC-1 to RC-8 are it
      - The new layout moves cell area and power by more than the 2% that ``record`` allows, and ``--release`` can't record, so a first release call would fail ``record`` after some 140 minutes.
      - A whole ``make signoff`` with ``--record`` on the final flow commit, with its row of runs/signoff.csv committed before the release call starts.
      - The recording run and the release call's ``record`` check
-     - to come
+     - recording run r18 (ef61696), its row committed in a7e7822; the release call is still to come
    * - RC-5
      - serious
      - With the testbench locked, a sign-off at release 1.0's or 1.1's commit fails ``lock``, and after the fold ``make gds`` on the mainline builds the new RTL, so the README's commands for rebuilding 1.0 were wrong.

@@ -889,4 +889,11 @@ with them: 19,034 cells added, 53 hold buffers on scan paths, 47.9% after routin
 macros, so the power target is missed. The flops' clock pins take 14.3 mW of it in a workload that loads the row
 registers every cycle, and most of the rest is the switching of the crossbars' wires. Placement that gives slack
 for area, recovery after routing and placement that keeps none of its own buffering were tried too (run r15), and
-none met the target without losing the setup margin, so it stands in signoff/pending with its best figure.
+none met the target without losing the setup margin. A layout whose every stage prices the power of the workload,
+played through the netlist, drew more power, 48.53 and 49.11 mW, added over 22,000 cells and filled 48.4% of the
+core (run r19). The target stands in signoff/pending with its best figure.
+
+Run r18, the whole sign-off of the final flow with ``--record`` (commit ef61696), gave the same figures as run r15
+but for 18 buffers of the router's last pass: 19,052 cells added, 53 hold buffers on scan paths, 47.90%, 47.69 mW
+outside the macros, +42.3 ps of setup at SS and +10.3 ps of hold at FF. It ended in ``SIGNOFF OPEN`` on the power
+goal alone.

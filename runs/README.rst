@@ -7,9 +7,9 @@ tracks over the derated capacity. Area is the core. The records beside this page
 the fix of each run.
 
 ``signoff.csv`` is written by the sign-off command itself (``signoff run ... --record``, which ``make signoff``
-passes); it holds the main figures of run r08, and the sign-off check ``record`` holds later runs to within 2% of
-them; the release run r09 equalled each of them. The rows of ``mxiq_eco`` hold the figures of the release 1.1
-layout, written by run r12. The ``*_signoff.txt`` files are excerpts of the sign-off logs of
+passes), and the sign-off check ``record`` holds later runs to within 2% of its rows. The rows of ``mxiq`` hold the
+figures of the layout of release 1.2's flow, written by run r18; before, they held those of run r08, which the
+release run r09 equalled. The rows of ``mxiq_eco`` hold the figures of the release 1.1 layout, written by run r12. The ``*_signoff.txt`` files are excerpts of the sign-off logs of
 the runs they name, ``r09_handoff_manifest.txt`` and ``r13_handoff_manifest.txt`` are the manifests of the hand-off
 packages of releases 1.0 and 1.1, and ``r13_handoff_compare.txt`` compares the two.
 
@@ -182,7 +182,7 @@ packages of releases 1.0 and 1.1, and ``r13_handoff_compare.txt`` compares the t
      - +42.3 (sign-off)
      - 0
      - +33.1 / +10.3 (sign-off)
-     - 181
+     - 229
      - 0 router, 0 deck
      - 86,064 placed, 19,034 added in layout
      - 80,061
@@ -195,6 +195,26 @@ packages of releases 1.0 and 1.1, and ``r13_handoff_compare.txt`` compares the t
      - not read
      - not run
      - 19,052 added in layout
+     - 80,061
+   * - `r18 <r18_signoff.rst>`_
+     - b6f9394 RTL, ef61696 (the flow of r17)
+     - ``make signoff`` from an empty build with ``--record``: GDS, whole sign-off (OPEN, only the listed power goal), own checks (21 of 21); its row of ``signoff.csv``
+     - +42.3 (sign-off)
+     - 0
+     - +33.1 / +10.3 (sign-off)
+     - 229
+     - 0 router, 0 deck
+     - 86,082 placed, 19,052 added in layout
+     - 80,061
+   * - `r19 <r19_power_test.rst>`_
+     - b6f9394 RTL, ef61696 with the workload's power priced in every stage (two tries)
+     - GDS at 4 threads for each try; sign-off's ``--only power``
+     - +40.0 / +61.4
+     - 0
+     - not read / +10.4, +10.6
+     - not read
+     - not run
+     - 22,185 and 22,557 added in layout
      - 80,061
    * - r08x (in the r08 record)
      - bc44c57, 0f246b2 with ``SCAN_RESTITCH = 1``
