@@ -315,8 +315,8 @@ Its plan had the same kind of reading before work began, and RC-1 to RC-8 are it
      - minor
      - The loss of run r08x, a hold buffer between ``ld_valid`` and its port buffer, can't be mended by raising the input's minimum delay, which the specification sets at 0.
      - The buffer's place is the fix. The wires from the input ports to their buffers are kept from repair, and the shift mode's setup repair at the tree, which sees 10 ns of period, changes only failing paths, since a repair of the whole design there moved 12,422 cells against the functional timing.
-     - Run r15: no hold buffer on the wires of ``ld_valid`` with the chains stitched after the tree
-     - r15
+     - Run r15: no hold buffer on the wires of ``ld_valid`` with the chains stitched after the tree; run r20: the buffer of r08x traced to ``head_valid``, whose delay now stands at its own D pin (run r18)
+     - r15, r20
    * - RC-7
      - minor
      - The locked pending list, copied in beside signoff/pending, stops every sign-off run with two lists of open items.

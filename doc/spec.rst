@@ -647,13 +647,17 @@ paths, keeping its flops, ports and stripe. On the placement of run r08 it took 
 every chain still shifted in ``make check-scan``, and the wire grew 2%, but the routed block read +24.9 ps of setup at
 SS against +44.1 ps (run r08x). The clock was within 1.1 ps of run r08's. The loss came from hold repair, which this
 time put a buffer (42 ps at SS) between ``ld_valid`` and its port buffer, on the path of the worst setup endpoints.
-Which hold path it was put there for was not traced. Every endpoint with a hold buffer ends well above the 10 ps
+Run r20 rebuilt run r08x and traced the buffer to one endpoint: the load skid's ``head_valid`` register, five gates
+from the port, whose clock arrived 56.2 ps after the port budgets' reference register in the global-route stage's
+estimate at FF, so that it read +4.6 ps of hold against the 10 ps margin. Repair put the delay on the port's wire,
+which every path of ``ld_valid`` shares; no other endpoint of the port was under the margin. Every endpoint with a hold buffer ends well above the 10 ps
 margin (a median of 30 to 54 ps), because each repair round pads what the previous one left.
 
 From release 1.2 on the switch is on, the tree builder sizes the clock gates (section Clock tree), and the paths that
 only test mode opens are repaired under the shift constraints after the tree, on failing paths alone, and again
 after detailed routing. The wires from the input ports to their buffers are kept from repair, so hold delay for an
-input goes behind its port buffer. Run r14 laid out the RTL of release 1.2 with the flow of release 1.1, and run r15
+input goes behind its port buffer, at the loads that need it: in run r18 ``head_valid`` takes a buffer at its own D
+pin and no hold buffer stands on the wires of ``ld_valid`` (run r20). Run r14 laid out the RTL of release 1.2 with the flow of release 1.1, and run r15
 with these changes:
 
 =========================  ==================  ==================

@@ -216,6 +216,16 @@ packages of releases 1.0 and 1.1, and ``r13_handoff_compare.txt`` compares the t
      - not run
      - 22,185 and 22,557 added in layout
      - 80,061
+   * - `r20 <r20_hold_trace.rst>`_
+     - bc44c57, 0f246b2 with ``SCAN_RESTITCH = 1`` (run r08x rebuilt)
+     - GDS, and the global-route stage again with its repair split in two to trace the hold buffer at ``ld_valid``
+     - not read
+     - not read
+     - ``head_valid`` +4.6 ps at FF before repair (global route)
+     - not read
+     - not run
+     - the buffer ``hold35277`` rebuilt
+     - 80,061
    * - r08x (in the r08 record)
      - bc44c57, 0f246b2 with ``SCAN_RESTITCH = 1``
      - GDS, scan chains stitched again after the tree
