@@ -127,7 +127,7 @@ handoff-check-fault:
 	else echo "handoff-check-fault: the run failed for another reason ($(HANDOFF_LOGS)/fault/check.log)"; exit 1; fi
 
 # The SDC comparison must fail on the written functional constraints with the dispatch input budget raised from
-# 445 to 545 ps, against the figures of the last make handoff.
+# 445 to 545 ps, against the figures of the last make handoff, and on the dispatch ports alone.
 handoff-sdc-fault:
 	@test -f $(HANDOFF_LOGS)/sdc_func_ss_project.txt || { echo "handoff-sdc-fault: run make handoff first"; exit 1; }
 	@mkdir -p $(HANDOFF_LOGS)/fault
@@ -141,7 +141,11 @@ handoff-sdc-fault:
 	@if python3 scripts/handoff_package.py compare --mode func --corner ss --limit 1 $(HANDOFF_LOGS)/sdc_func_ss_project.txt \
 	  $(HANDOFF_LOGS)/fault/sdc_func_ss_written.txt > $(HANDOFF_LOGS)/fault/compare.log; then \
 	  cat $(HANDOFF_LOGS)/fault/compare.log; echo "handoff-sdc-fault: the comparison passed a changed budget"; exit 1; fi
-	@if grep -q "^FAIL sdc func ss: worst setup" $(HANDOFF_LOGS)/fault/compare.log; then \
+	@# The changed ports must be the ones that fail. The block's worst setup moves only where a dispatch path lies
+	@# within 100 ps of it, as in release 1.1's layout; in release 1.2's the worst path starts at st_ready and stays.
+	@if grep -q "^FAIL sdc func ss: port disp_" $(HANDOFF_LOGS)/fault/compare.log && \
+	  ! grep -E "^FAIL sdc func ss: port " $(HANDOFF_LOGS)/fault/compare.log | grep -qv ": port disp_" && \
+	  grep -qE "^FAIL sdc func ss: ([0-9]+ differences over|worst setup)" $(HANDOFF_LOGS)/fault/compare.log; then \
 	  grep -E "^FAIL .*(worst|differences)" $(HANDOFF_LOGS)/fault/compare.log; \
 	  echo "handoff-sdc-fault: the comparison failed on the changed dispatch budget, as it must"; \
 	else cat $(HANDOFF_LOGS)/fault/compare.log; echo "handoff-sdc-fault: the run failed for another reason"; exit 1; fi
