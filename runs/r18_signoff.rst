@@ -43,24 +43,36 @@ The recorded figures
 --------------------
 
 ``record`` wrote the run's 18 figures into the checkout's runs/signoff.csv, as ``--record`` asks, and that row
-is committed with this record; it replaces the row of release 1.0 that run r12 wrote. The ``mxiq_eco`` row of
+is committed with this record; it replaces the row that run r08 wrote for release 1.0. The ``mxiq_eco`` row of
 release 1.1 stays as it was. The release call's ``record`` check holds its layout to these figures within 2%.
 The new figure ``logic_power_mw`` is the goal's own (power outside the macros).
 
-The hand-off on this layout
----------------------------
+The rest of the release call on this layout
+-------------------------------------------
 
-Before the release call, ``make handoff handoff-check-fault handoff-sdc-fault`` ran on the build of run r17,
-whose layout this run's equals (the scripts of commit 8afdad3). Every view was written and read back ("handoff
-check: every view reads back"), both planted faults were caught, and the written constraints timed the block at
-SS as the project's do, within 1 ps in every mode. The last step, the manifest, refused the build because it lay
-outside the checkout; the same script, run by hand on that build through a link inside the checkout, wrote it,
-and ``scripts/manifest_compare.py`` against release 1.1's manifest (runs/r13_handoff_manifest.txt) found
-``mxiq.lef`` and ``mxiq_bist.rst`` equal to release 1.1's and the other 11 views changed. The LEF abstract being
-equal byte for byte, the outline and every pin's layer and position are release 1.1's, as the targets ask. The
-release call writes and compares its own package.
+Before the release call, every step that ``make release`` runs after the sign-off ran on the build of this run
+(through a link inside the checkout, on commit 14fc1b2 and then with the fix below):
+``make handoff handoff-check-fault handoff-sdc-fault``, ``scripts/manifest_compare.py`` against release 1.1's
+manifest, ``make clock-structure cell-breakdown`` and ``make picture-doc picture-units picture-channel``.
+
+* The hand-off package was written and read back ("handoff check: every view reads back"), the planted abstract
+  and register faults were caught, and the written constraints timed the block at SS as the project's do, within
+  1 ps in every mode.
+* ``handoff-sdc-fault`` stopped the call. The comparison did fail on the raised dispatch budgets (96 of the 97 raised
+  ports, 100 ps each; the 97th, ``disp_data[35]``, is unread), but the harness looked only for a change of the
+  block's worst setup, and here the worst path starts at ``st_ready``, 132 ps under the nearest dispatch path's
+  slack, so it did not move. The harness now asks that the
+  ports that fail are dispatch ports and that the comparison counts its differences (``handoff.mk``); run again,
+  it passed, and its other branches are unchanged.
+* The manifest comparison found ``mxiq.lef`` and ``mxiq_bist.rst`` equal to release 1.1's and the other 11 views
+  changed. The LEF abstract being equal byte for byte, the outline and every pin's layer and position are release
+  1.1's, as the targets ask.
+* The pictures' targets rebuilt the layout first, because their make call ran from another checkout path, and the
+  final DEF came out byte for byte as this run's once more. The pictures were drawn and then not committed: the
+  release call draws its own.
 
 What was not run
 ----------------
 
-Nothing of the release call: ``--release`` was not given, and no hand-off package was written by this call.
+``--release`` was not given. The hand-off package and the pictures above were written from this run's layout by
+separate calls, not by this one, and are not a release.
