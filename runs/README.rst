@@ -10,8 +10,10 @@ the fix of each run.
 passes), and the sign-off check ``record`` holds later runs to within 2% of its rows. The rows of ``mxiq`` hold the
 figures of the layout of release 1.2's flow, written by run r18; before, they held those of run r08, which the
 release run r09 equalled. The rows of ``mxiq_eco`` hold the figures of the release 1.1 layout, written by run r12. The ``*_signoff.txt`` files are excerpts of the sign-off logs of
-the runs they name, ``r09_handoff_manifest.txt`` and ``r13_handoff_manifest.txt`` are the manifests of the hand-off
-packages of releases 1.0 and 1.1, and ``r13_handoff_compare.txt`` compares the two.
+the runs they name, ``r09_handoff_manifest.txt``, ``r13_handoff_manifest.txt`` and ``r21_handoff_manifest.txt`` are
+the manifests of the hand-off packages of releases 1.0, 1.1 and 1.2, and ``r13_handoff_compare.txt`` and
+``r21_handoff_compare.txt`` compare each with the release before. The release 1.2 call, run r21, was held to the
+``mxiq`` rows that run r18 wrote and equalled them.
 
 .. list-table::
    :header-rows: 1
@@ -225,6 +227,16 @@ packages of releases 1.0 and 1.1, and ``r13_handoff_compare.txt`` compares the t
      - not read
      - not run
      - the buffer ``hold35277`` rebuilt
+     - 80,061
+   * - `r21 <r21_release.rst>`_
+     - b6f9394 RTL, cf503e7 (release 1.2; the flow of r18)
+     - ``make release`` from an empty build: GDS, whole sign-off without ``--release`` (OPEN, only the listed power goal; ``record`` passed), own checks (21 of 21), hand-off package read back and compared with 1.1's, pictures
+     - +42.3 (sign-off)
+     - 0
+     - +33.1 / +10.3 (sign-off)
+     - 229
+     - 0 router, 0 deck
+     - 86,082 placed, 19,052 added in layout (the layout of r18)
      - 80,061
    * - r08x (in the r08 record)
      - bc44c57, 0f246b2 with ``SCAN_RESTITCH = 1``
