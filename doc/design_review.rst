@@ -286,7 +286,7 @@ Its plan had the same kind of reading before work began, and RC-1 to RC-8 are it
      - A recovery goal still missed after three attempts is listed in signoff/pending. ``--release`` fails on every listed row, so the release call ends in SIGNOFF FAIL and stops before the hand-off.
      - ``make release`` counts the sign-off rows of signoff/pending and runs the whole sign-off without ``--release`` while one is listed, so that it ends in SIGNOFF OPEN with exactly those rows. An own check that misses and is listed under a key without a colon is reported open, and the call goes on to the hand-off.
      - The release call's record: SIGNOFF PASS with ``--release``, or OPEN with exactly the listed rows
-     - release.mk and Makefile at b6f9394; the release call is still to come
+     - release.mk and Makefile at b6f9394; release call r21 (cf503e7): ``SIGNOFF OPEN`` with only ``goals``, the listed power goal, open, and the call went on through the hand-off
    * - RC-2
      - serious
      - Once the change of release 1.1 stands in ``rtl/`` and ``tb/``, ``make ci`` still copies the tree and applies the eco/ patches, which patch reports as already applied, and ``make signoff`` starts with the checksums of release 1.0, which the new netlist fails.
@@ -304,7 +304,7 @@ Its plan had the same kind of reading before work began, and RC-1 to RC-8 are it
      - The new layout moves cell area and power by more than the 2% that ``record`` allows, and ``--release`` can't record, so a first release call would fail ``record`` after some 140 minutes.
      - A whole ``make signoff`` with ``--record`` on the final flow commit, with its row of runs/signoff.csv committed before the release call starts.
      - The recording run and the release call's ``record`` check
-     - recording run r18 (ef61696), its row committed in a7e7822; the release call is still to come
+     - recording run r18 (ef61696), its row committed in a7e7822; release call r21 (cf503e7): ``record`` passed, its figures equal to r18's
    * - RC-5
      - serious
      - With the testbench locked, a sign-off at release 1.0's or 1.1's commit fails ``lock``, and after the fold ``make gds`` on the mainline builds the new RTL, so the README's commands for rebuilding 1.0 were wrong.

@@ -2,11 +2,13 @@ Wolin-MXIQ integration notes
 ============================
 
 ``mxiq`` is one flat ASAP7 block, placed beside the matrix unit of each of the chip's eight big cores. Its die is
-360.720 x 228.960 um with a core of 356.400 x 224.640 um, and the layout of release 1.0 (run r09, release commit fa85e98;
-the layout of run r08, flow commit 7044e4e) contains 18 macros and 93,196 standard cells, 1,178 of them spare cells.
-Release 1.1 (run r13, release commit 98cbe0c) is the same layout with 34 of the spare gates joined by new wires to
-change the APB register block; its cells, their places, the pins and the power grid are those of release 1.0, and
-its LEF abstract is byte for byte release 1.0's.
+360.720 x 228.960 um with a core of 356.400 x 224.640 um. The layout of release 1.2 (run r21, release commit
+cf503e7) contains 18 macros and 86,082 standard cells, 1,178 of them spare cells. It is a new layout of the
+function of release 1.1 in the same outline and pins: its LEF abstract is byte for byte that of releases 1.0 and 1.1,
+so the block's place, pins and supplies at the top are unchanged. The BIST description is release 1.1's as well,
+and every other view is new. Release 1.1 (run r13,
+release commit 98cbe0c) is the layout of release 1.0 (run r09, release commit fa85e98; 93,196 standard cells) with
+34 of its spare gates joined by new wires to change the APB register block.
 Signals use M1 to M7, and M8 and M9 carry power only. What the ports do is specified in the interface
 document (Wolin-MXIQ interface), and the block's sizes and derivations in the block specification.
 
@@ -39,8 +41,10 @@ Clocks and resets
 -----------------
 
 ``clk`` runs at 1.111 ns (900 MHz) in functional and BIST operation and at 10 ns for scan shift. ``pclk`` runs at 10 ns
-and is asynchronous to ``clk``. On the layout of release 1.0 (run r09) the clock reaches the registers 323 to 370 ps after the ``clk``
-pin at SS (mean 345 ps) and the macros 337 to 367 ps, by the block's skew script (``make clock-skew``). In scan test (``test_mode`` 1) the APB flops move onto ``clk`` through the test clock mux, and ``pclk``
+and is asynchronous to ``clk``. On the layout of release 1.2 (run r21) the clock reaches the registers 280.5 to 327.0 ps after the
+``clk`` pin at SS (mean 305.2 ps) and the macros 311.1 to 329.3 ps, by the block's skew script (``make
+clock-skew``); on that of releases 1.0 and 1.1 (run r09) it was 323 to 370 ps (mean 345 ps), and 337 to 367 ps at
+the macros. A top that was balanced to the earlier release's latency must be balanced again. In scan test (``test_mode`` 1) the APB flops move onto ``clk`` through the test clock mux, and ``pclk``
 is not used.
 
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are active low, asserted asynchronously and
@@ -85,8 +89,10 @@ applied to the routed layout and its parasitics, with every value resolved: thei
 ``-reference_pin``, the clock pin of the register nearest the mean clock arrival at SS. ``make handoff`` reads each one
 back alone on the layout and fails when its worst setup, its worst hold or the slack at any port or macro input lies
 more than 1 ps from what the project's constraints give at SS. At FF the project's constraints pick the reference
-register afresh, so the same files read a little differently there: worst setup and hold within 1.2 ps, and up to
-21.4 ps at single ports in runs r08 and r09, and 20.6 ps in run r13. ``make clock-skew`` reports the insertion delay of every register and macro clock
+register afresh, so the same files read a little differently there. In runs r08 and r09 worst setup and hold
+came within 1.2 ps, and single ports up to 21.4 ps apart (20.6 ps in run r13). In run r21 worst hold is equal,
+worst setup reads 245.3 ps from the files against 255.7 ps in ``func`` and ``bist`` and 617.5 against 617.3 ps
+in ``shift``, and single ports lie up to 17.6 ps (``func``, ``bist``) and 19.4 ps (``shift``) apart. ``make clock-skew`` reports the insertion delay of every register and macro clock
 pin at both corners, and ``make clock-structure`` the tree itself.
 
 The bump sites that the drop analysis feeds from (``make bumps``) and the layout pictures (``make picture-final``,
@@ -108,13 +114,18 @@ Item                                      Figure                      Source
 Active ``fakeram7_64x256``                3 mW                        the specification
 Active ``fakeregfile_32x46``              0.8 mW                      the specification
 All 18 macros active                      49.6 mW                     the specification
-Block, functional case at TT              about 170 mW                ``make ir-groups``, run r09
-Block, with the workload's activity       154.1 mW                    sign-off of run r09
-Static drop, functional case              17.8 mV VDD, 17.5 mV VSS    ``make ir-groups``, run r09
-Static drop, worst BIST group             17.5 mV VDD, 17.1 mV VSS    ``make ir-groups``, run r09
-Static drop, sign-off                     10.4 mV VDD, 14.2 mV VSS    sign-off of run r09, macros at their
+Block, functional case at TT              about 168 mW                ``make ir-groups``, run r21
+Block, with the workload's activity       151.0 mW, 47.7 mW of it     sign-off of run r21
+                                          outside the macros
+Static drop, functional case              16.5 mV VDD, 18.2 mV VSS    ``make ir-groups``, run r21
+Static drop, worst BIST group             16.0 mV VDD, 17.6 mV VSS    ``make ir-groups``, run r21
+Static drop, sign-off                     10.4 mV VDD, 14.2 mV VSS    sign-off of run r21, macros at their
                                                                       Liberty power
 ========================================  ==========================  ==========================================
+
+On the layout of releases 1.0 and 1.1 (runs r09 and r13) the block drew 154.1 mW in the workload, and ``make
+ir-groups`` read 17.8 mV VDD and 17.5 mV VSS in the functional case. The new layout draws less in the cells, but its VSS drop
+in the functional case is 0.7 mV higher, at 2.60% of the supply.
 
 The limit is 3% of 0.7 V, which is 21 mV a rail.
 
@@ -122,9 +133,11 @@ Scan test
 ---------
 
 The block has full scan on 16 chains, each from ``scan_in[i]`` to ``scan_out[i]`` on the east edge. The chains are
-stitched by location after placement, so their order changes with every layout, and each layout gets its own scan
-description. On the layout of release 1.0 (run r09) they hold 16,048 flops, the 152 spare flops among them, 1,003 on each chain,
-and every chain inverts the data between input and output.
+stitched by location after placement and, from release 1.2 on, stitched again in the order of the clock tree once
+it is built, so their order changes with every layout, and each layout gets its own scan description. On the
+layout of release 1.2 (run r21) they hold 16,048 flops, the 152 spare flops among them, 1,003 on each chain, and
+every chain inverts the data between input and output, as on the layout of releases 1.0 and 1.1; the order of the
+flops on each chain is new, so patterns made for an earlier release do not apply.
 
 Every scan flop is on a chain, the 136 collar observation flops and the 88 APB flops included. The six flops left off
 are the two stages of each of the three reset synchronizers, which have an asynchronous clear and no scan twin in the
@@ -168,7 +181,7 @@ for each chain, which starts with its ``chain`` line and lists its flops in shif
 first.
 
 ================  ============================================  ========================================================
-Line              Fields                                        Run r09
+Line              Fields                                        Run r21
 ================  ============================================  ========================================================
 ``block``         Design name                                   ``mxiq``
 ``test_mode``     Port, and its level throughout the test       ``test_mode 1``
@@ -184,7 +197,7 @@ Line              Fields                                        Run r09
 ``chains``        Number of chains                              ``16``
 ``chain``         Number, scan input, scan output, length, and  ``0 scan_in[0] scan_out[0] 1003 1``
                   1 if the chain inverts
-``flop``          Instance, and 1 if it holds the inverse of    ``u_seq.u_store_port.u_buffer.ring[1][341]$_DFFE_PP_ 0``
+``flop``          Instance, and 1 if it holds the inverse of    ``u_seq.u_store_port.u_buffer.ring[0][8]$_DFFE_PP_ 0``
                   the bit that entered at ``scan_in``
 ================  ============================================  ========================================================
 
@@ -210,7 +223,7 @@ flops swapped and on a description that lists two flops of a chain in each other
 fails when the constraints leave ``test_mode`` at 0.
 
 =========================  ================================================================================
-Check                      Result on the layout of run r09
+Check                      Result on the layout of run r21
 =========================  ================================================================================
 ``scan-description``       16 chains of 1,003 flops, 6 flops without scan, 136 of 136 observation
                            flops and 88 APB flops on chains, all three reset synchronizers bypassed in test
@@ -236,7 +249,7 @@ Address  Register     Bits   Field       Access  Reset   Meaning
 =======  ===========  =====  ==========  ======  ======  ==================================================
 0x000    ``ID``       31:16  block       RO      0x4D51  Constant, identifies the block
 0x000    ``ID``       15:8   banks       RO      8       ``NUM_BANKS``
-0x000    ``ID``       7:0    revision    RO      0x01    Constant
+0x000    ``ID``       7:0    revision    RO      0x02    Constant
 0x004    ``SCRATCH``  31:0   scratch     RW      0       Free for software, written by byte
 0x008    ``STATUS``   4      core_reset  RO      0       The core domain is in reset, or has just left it
 0x008    ``STATUS``   3      aborted     RO      0       A core reset cut the last run, or its start, short
@@ -250,10 +263,10 @@ Address  Register     Bits   Field       Access  Reset   Meaning
 
 .. end scripts/bist_map.py registers
 
-The table is written from the RTL of release 1.0, which the ECO of release 1.1 leaves as it is. In release 1.1
-``ID`` bits 7:0 read 0x02, and a write to ``ID``, ``STATUS``, ``FAIL`` or ``CYCLES`` ends with ``apb_pslverr`` 1 and
-has no effect (interface document, Writes to read-only registers); release 1.0 ignored such writes without error.
-The hand-off's BIST description of release 1.1 gives its table written from the patched RTL.
+The table is written from the RTL of release 1.2, which carries the function of release 1.1: ``ID`` bits 7:0 read
+0x02, and a write to ``ID``, ``STATUS``, ``FAIL`` or ``CYCLES`` ends with ``apb_pslverr`` 1 and has no effect
+(interface document, Writes to read-only registers). Release 1.0 read revision 0x01 and ignored such writes without
+error. The hand-off's BIST description of release 1.2 is byte for byte that of release 1.1.
 
 ``CTRL``, ``FAIL`` and ``CYCLES`` cross to ``clk`` and take four wait states, the others none. A run goes as follows:
 
@@ -316,17 +329,27 @@ macro models (``tests/cases/bist_faults.txt``), and ``resets`` covers each reset
 Open items
 ----------
 
-Release 1.1 is made: its release call, run r13 (``make release`` from an empty build folder, release commit
-98cbe0c), rebuilt the release 1.0 layout equal to its checksums, made the change, and ended in SIGNOFF PASS with
-``--release`` and nothing open; every check of the block's own passes on the changed layout, and the hand-off
-package that this page describes was written and read back by the same call. Release 1.0 (run r09, release commit
-fa85e98) stays buildable and signed off. A chip that integrated release 1.0 takes 1.1's GDS, netlists, SPEF,
-Liberty, SDCs and BIST description; the abstract, the pins and the supplies are unchanged.
+Release 1.2 is made, and is not signed off on one goal: its release call, run r21 (``make release`` from an empty
+build folder, release commit cf503e7), laid the block out, and its whole sign-off ended in ``SIGNOFF OPEN`` with
+the power goal of release 1.2 (at most 45.68 mW outside the macros, 47.69 mW reached) its one open item, which the
+project lists as pending. Every other check of sign-off and every check of the block's own passed, and the hand-off
+package that this page describes was written and read back by the same call. The limits of the specification are
+all met; the missed goal is the project's own target for the release. Releases 1.1 (run r13, release commit
+98cbe0c) and 1.0 (run r09, release commit fa85e98) stay signed off, each rebuilt from its own commit.
+
+A chip that integrated release 1.1 takes every view of 1.2 but the abstract and the BIST description, which are
+unchanged, and must:
+
+* time the block again with the new Liberty models and SDCs, and balance its clock to the new insertion delay,
+  about 40 ps less than release 1.1's at SS (Clocks and resets);
+* take the new scan description, since every chain's order is new (Scan test);
+* run its own drop analysis with the new GDS; the block's VSS drop in the functional case rose by 0.7 mV (Power).
+
 What stays open for integration:
 
 * Every power, drop and macro-path timing figure rests on the macros' typical-only views and estimated power.
 * The bump sites (a 36 um checkerboard, 27 a rail) are the block's assumption; the chip's bump map must feed the M9
   straps at these points or closer.
-* Hold inside the block is 6.1 ps at FF in release 1.1, on the shift-mode path from ``apb_psel`` to
-  ``u_apb.error_q`` that the change adds, and 9.9 ps in release 1.0 (runs r12 and r09). Flat timing at a top can
-  read hold inside a block a few ps worse than the block alone, so top-level hold should be checked flat.
+* Hold inside the block is 10.3 ps at FF in release 1.2 (run r21), on a spare flop's scan link, against 6.1 ps in
+  release 1.1 and 9.9 ps in release 1.0 (runs r12 and r09). Flat timing at a top can read hold inside a block a few
+  ps worse than the block alone, so top-level hold should be checked flat.

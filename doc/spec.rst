@@ -347,8 +347,8 @@ document (Resets).
 Scan
 ----
 
-Full scan puts 16,048 flops on 16 chains of 1,003 flops (run r08), well within the 10% balance: the 15,896 scan
-flops of the netlist and the 152 spare flops. The plan expected about 560 flops a chain, but the netlist has 15,902
+Full scan puts 16,048 flops on 16 chains of 1,003 flops (runs r08 and r21, the layouts of releases 1.0 and 1.2),
+well within the 10% balance: the 15,896 scan flops of the netlist and the 152 spare flops. The plan expected about 560 flops a chain, but the netlist has 15,902
 registers, most of them in the 512-bit port registers, skid rows and band registers. The six flops left off the chains are the two stages of each of the three
 reset synchronizers, which have an asynchronous set or clear and no scan twin in the kit.
 
@@ -358,7 +358,7 @@ Once the clock tree is built, each chain is stitched again in the order of the t
 keeps its flops, its ports and its stripe, the APB flops lead as before, and the rest follow their clock paths, so
 that flops on one leaf, and leaves on one branch, follow each other. Stitched by location alone, neighbours on a
 chain hung on branches that part a median 130 ps up the tree, and hold repair padded 3,976 of their links (run r14);
-stitched again, 53 (run r15). ``make check-scan`` shifts every chain of the routed netlist, and the hand-off's scan
+stitched again, 53 (run r15, and the same 53 in the layout of release 1.2, run r21). ``make check-scan`` shifts every chain of the routed netlist, and the hand-off's scan
 description is written from it. Clock gates are ``ICGx1_ASAP7_75t_R`` behind a wrapper in synthesis, which layout
 sizes (section Clock tree), and the layout moves the test enable of every gate that synthesis infers (1,436 on the
 RTL of release 1.2) onto ``scan_en``.
@@ -657,23 +657,25 @@ From release 1.2 on the switch is on, the tree builder sizes the clock gates (se
 only test mode opens are repaired under the shift constraints after the tree, on failing paths alone, and again
 after detailed routing. The wires from the input ports to their buffers are kept from repair, so hold delay for an
 input goes behind its port buffer, at the loads that need it: in run r18 ``head_valid`` takes a buffer at its own D
-pin and no hold buffer stands on the wires of ``ld_valid`` (run r20). Run r14 laid out the RTL of release 1.2 with the flow of release 1.1, and run r15
-with these changes:
+pin and no hold buffer stands on the wires of ``ld_valid`` (run r20). Run r14 laid out the RTL of release 1.2 with the flow of release 1.1, run r15
+with these changes, and run r21 is the release call of release 1.2, whose flow adds the router's last repair pass
+with ``test_mode`` free:
 
-=========================  ==================  ==================
-Step                       Run r14             Run r15
-=========================  ==================  ==================
-Port buffers               2,795               2,788
-Hold delay at data ports   1,024               1,023
-Design repair              7,913               8,576
-Setup repair               4,720               4,151
-Clock tree                 2,764               530
-Hold repair                4,691               674
-Spare cells                1,178               1,178
-Added in layout            25,198              19,034
-Placed cells               92,089              86,064
-Utilization after routing  48.8%               47.9%
-=========================  ==================  ==================
+=========================  ==================  ==================  ==================
+Step                       Run r14             Run r15             Run r21, release
+=========================  ==================  ==================  ==================
+Port buffers               2,795               2,788               2,788
+Hold delay at data ports   1,024               1,023               1,023
+Design repair              7,913               8,576               8,576
+Setup repair               4,720               4,151               4,151
+Clock tree                 2,764               530                 530
+Hold repair                4,691               674                 674
+Post-route repair          0                   0                   18
+Spare cells                1,178               1,178               1,178
+Added in layout            25,198              19,034              19,052
+Placed cells               92,089              86,064              86,082
+Utilization after routing  48.8%               47.9%               47.90%
+=========================  ==================  ==================  ==================
 
 Of the 674 hold buffers of run r15, 53 pad scan links, 437 paths from input ports and 135 macro inputs. No hold
 buffer stands on the wires of ``ld_valid``, and setup at SS reads +29.2 ps in the flow's timing. ``make
@@ -771,7 +773,9 @@ RTL freeze
 The RTL is frozen at commit bc44c57. From then on an RTL change needs a reason from a report, a review or a failing
 test. Commit b6f9394 folds the change of release 1.1 (section Release 1.1) into ``rtl/`` and ``tb/``, and its RTL is
 the RTL of release 1.2. A later change of the RTL needs a reason from a report, such as a fanout that a register in
-the RTL would cut, and must keep the function exactly. At the freeze every run of the testbench passes, coverage is 99.4% of lines and 98.5% of branches, 30 of 30
+the RTL would cut, and must keep the function exactly. No such change was made: ``rtl/``, ``tb/`` and ``models/``
+are at release 1.2 (commit cf503e7) as commit b6f9394 left them, and the recovery of release 1.2 is all in the
+layout. At the freeze every run of the testbench passes, coverage is 99.4% of lines and 98.5% of branches, 30 of 30
 mutants and 20 of 20 control mutants are caught, and the routed layout meets setup and hold in the flow's own
 timing.
 
@@ -901,3 +905,11 @@ Run r18, the whole sign-off of the final flow with ``--record`` (commit ef61696)
 but for 18 buffers of the router's last pass: 19,052 cells added, 53 hold buffers on scan paths, 47.90%, 47.69 mW
 outside the macros, +42.3 ps of setup at SS and +10.3 ps of hold at FF. It ended in ``SIGNOFF OPEN`` on the power
 goal alone.
+
+Release 1.2 is commit cf503e7. Its release call, run r21, laid the block out from an empty build folder, ran the
+whole sign-off without ``--release``, since signoff/pending lists the power goal, and ended in ``SIGNOFF OPEN`` with
+that goal its one open item. Its layout is that of run r18, and every figure that run r18 recorded was held equal
+by the ``record`` check. Every check of the project's own passed with its planted fault, and the hand-off package
+was written, read back and compared with release 1.1's: the LEF abstract and the BIST description are byte for byte
+release 1.1's, so the outline and every pin's layer and position are unchanged. Release 1.2 is not signed off on
+the power goal; every limit of this specification is met.
