@@ -269,7 +269,8 @@ first cycle after ``rst_n`` is released                      is still 1, else as
 =========================================  ================  ==========================================================
 
 Release 1.0 ignored these writes without error, with the same wait states, and its ``ID`` read revision 0x01.
-Release 1.1 makes the change on the layout of 1.0 (specification, section Release 1.1).
+Release 1.1 makes the change on the layout of 1.0 (specification, section Release 1.1), and release 1.2 keeps it
+in a new layout with the same pins; no port or register of this document differs between releases 1.1 and 1.2.
 
 Memory test
 -----------
