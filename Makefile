@@ -235,8 +235,13 @@ bumps: floorplan
 IR_DIR := $(BUILD_DIR)/ir
 POWER_LIB_FILES := $(filter-out %SEQ_SLVT%,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_[LR]VT_TT_nldm_2*.lib*)) \
   $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeregfile_32x46.lib
-IR_ENV = LAYOUT_DB=$(FLOW_RESULTS)/6_final.odb LAYOUT_SPEF=$(FLOW_RESULTS)/6_final.spef \
-  MODE_SDC=$(abspath constraints/func.sdc) POWER_LIB_FILES="$(POWER_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR)
+# Each macro's active power comes from the limits, and the BIST grouping from the RTL.
+MACRO_POWER := $(shell sed -n 's/^macro_mw\.\([a-z0-9_]*\) *= *\([0-9.]*\).*/\1=\2/p' signoff/mxiq.limits.toml)
+NUM_GROUPS := $(shell sed -n 's/^ *localparam int NUM_GROUPS = \([0-9]*\);.*/\1/p' rtl/mxiq.sv)
+IR_LAYOUT ?= 6_final
+IR_ENV = LAYOUT_DB=$(FLOW_RESULTS)/$(IR_LAYOUT).odb LAYOUT_SPEF=$(FLOW_RESULTS)/$(IR_LAYOUT).spef \
+  MODE_SDC=$(abspath constraints/func.sdc) POWER_LIB_FILES="$(POWER_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) \
+  MACRO_POWER="$(MACRO_POWER)" NUM_GROUPS="$(NUM_GROUPS)"
 
 ir-groups: $(call flow_prerequisites,gds bumps)
 	@mkdir -p $(IR_DIR)

@@ -41,8 +41,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.111,
-      "target_ns": 1.111
+      "period_ns": 0.9375,
+      "target_ns": 0.9375
     },
     {
       "port": "pclk",

@@ -14,8 +14,7 @@ HANDOFF_MODES := func bist shift
 HANDOFF_LIBS_ss = $(CHECK_LIB_FILES)
 HANDOFF_LIBS_ff = $(FAST_LIB_FILES)
 
-# Active power of each macro in mW, the specification's estimates
-MACRO_POWER := fakeram7_64x256=3.0 fakeregfile_32x46=0.8
+# The active power of each macro (MACRO_POWER, in mW) is the limits' estimate, read by the Makefile.
 
 .PHONY: handoff handoff-check-fault handoff-sdc-fault clock-skew clock-skew-fault
 
@@ -126,16 +125,16 @@ handoff-check-fault:
 	  echo "handoff-check-fault: the read-back failed on the abstract without disp_valid and on the unknown register, as it must"; \
 	else echo "handoff-check-fault: the run failed for another reason ($(HANDOFF_LOGS)/fault/check.log)"; exit 1; fi
 
-# The SDC comparison must fail on the written functional constraints with the dispatch input budget raised from
-# 445 to 545 ps, against the figures of the last make handoff, and on the dispatch ports alone.
+# The SDC comparison must fail on the written functional constraints with the dispatch input budget raised by
+# 100 ps, from 380 to 480 ps, against the figures of the last make handoff, and on the dispatch ports alone.
 handoff-sdc-fault:
 	@test -f $(HANDOFF_LOGS)/sdc_func_ss_project.txt || { echo "handoff-sdc-fault: run make handoff first"; exit 1; }
 	@mkdir -p $(HANDOFF_LOGS)/fault
-	@sed -E '/get_ports \{disp_/s/^set_input_delay 445(\.0+)? (.* -max )/set_input_delay 545 \2/' \
+	@sed -E '/get_ports \{disp_/s/^set_input_delay 380(\.0+)? (.* -max )/set_input_delay 480 \2/' \
 	  $(HANDOFF_DIR)/mxiq_func.sdc > $(HANDOFF_LOGS)/fault/mxiq_func.sdc
 	@changed=$$(diff $(HANDOFF_DIR)/mxiq_func.sdc $(HANDOFF_LOGS)/fault/mxiq_func.sdc | grep -c '^>' || true); \
 	[ "$$changed" -gt 0 ] || { echo "handoff-sdc-fault: no dispatch budget found to change"; exit 1; }; \
-	echo "handoff-sdc-fault: $$changed dispatch input delays raised to 545 ps"
+	echo "handoff-sdc-fault: $$changed dispatch input delays raised to 480 ps"
 	@logs=$(abspath $(HANDOFF_LOGS))/fault/sdc_func; \
 	$(call handoff_sdc,func,ss,written,$(abspath $(HANDOFF_LOGS))/fault/mxiq_func.sdc,$${logs}_ss_written.txt,$${logs}_ss_written.log)
 	@if python3 scripts/handoff_package.py compare --mode func --corner ss --limit 1 $(HANDOFF_LOGS)/sdc_func_ss_project.txt \
@@ -154,7 +153,7 @@ handoff-sdc-fault:
 # PORT_WINDOW (ps) of the mean arrival at clk's registers.
 SKEW_FROM ?= $(BUILD)
 SKEW_DIR ?= build/skew
-PORT_WINDOW ?= 56
+PORT_WINDOW ?= 46.9
 SKEW_RESULTS = $(abspath $(SKEW_FROM))/results/asap7/mxiq/base
 STA_COMMANDS ?= $(TOOLS_DIR)/sta_commands.tcl
 

@@ -4,7 +4,7 @@
 
 RELEASE_RUN ?= unnamed
 # Manifest of the release that the package is compared with
-RELEASE_EARLIER_MANIFEST := runs/r13_handoff_manifest.txt
+RELEASE_EARLIER_MANIFEST := runs/r21_handoff_manifest.txt
 
 # Sign-off rows of signoff/pending (NAME:CHECK...). The release bars allow nothing open, so with any such row
 # listed the call runs the whole sign-off without them, and it can end no better than SIGNOFF OPEN.

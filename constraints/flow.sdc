@@ -1,5 +1,5 @@
 # Constraints for synthesis and layout: functional clocks, with the scan enable and the collar select free
-set clk_period 1111
+set clk_period 937.5
 set pclk_period 10000
 source [file join [file dirname [info script]] clocks.sdc]
 

@@ -1,5 +1,5 @@
 # Functional mode
-set clk_period 1111
+set clk_period 937.5
 set pclk_period 10000
 source [file join [file dirname [info script]] clocks.sdc]
 

@@ -1,6 +1,6 @@
 # Functional constraints for the block's timing models
 
-set clk_period 1111
+set clk_period 937.5
 set pclk_period 10000
 
 # Clocks

@@ -6,33 +6,33 @@ set outside [at_mean_arrival clk]
 # Dispatch, commit and completion
 set inputs [get_ports {disp_valid disp_data[*] rob_cmt_valid rob_cmt_idx[*] rob_cpl_ready}]
 set outputs [get_ports {disp_ready rob_cmt_ready rob_cpl_valid rob_cpl_idx[*]}]
-set_input_delay {*}$outside -max 445 $inputs
+set_input_delay {*}$outside -max 380 $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 445 $outputs
+set_output_delay {*}$outside -max 380 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # Branch resolution
 set inputs [get_ports {br_valid br_tag[*] br_mispredict}]
 set outputs [get_ports br_ready]
-set_input_delay {*}$outside -max 610 $inputs
+set_input_delay {*}$outside -max 515 $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 610 $outputs
+set_output_delay {*}$outside -max 515 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # Matrix unit
 set inputs [get_ports {mu_op_ready mu_res_valid mu_res_data[*]}]
 set outputs [get_ports {mu_op_valid mu_op[*] mu_opa[*] mu_opb[*] mu_res_ready}]
-set_input_delay {*}$outside -max 390 $inputs
+set_input_delay {*}$outside -max 330 $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 390 $outputs
+set_output_delay {*}$outside -max 330 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # Memory pipeline
 set inputs [get_ports {ld_valid ld_data[*] st_ready}]
 set outputs [get_ports {ld_ready st_valid st_data[*] st_rob[*]}]
-set_input_delay {*}$outside -max 555 $inputs
+set_input_delay {*}$outside -max 470 $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 555 $outputs
+set_output_delay {*}$outside -max 470 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # Scan data

@@ -329,3 +329,58 @@ Its plan had the same kind of reading before work began, and RC-1 to RC-8 are it
      - The target is sign-off's own ``utilisation_pct``, at most 48.0.
      - The ``goals`` check
      - 79cfb05
+
+Release 2.0
+-----------
+
+Release 2.0 is the same block at 1066.7 MHz, in the same outline and pins (specification, section Speed grade at
+1066 MHz). Its plan had the same kind of reading before work began, which recomputed the port budgets, the macro
+power, the 904.5 ps after setup uncertainty, the port register window and the testbench period and found them
+consistent; SG-1 to SG-6 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 28 20 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - SG-1
+     - serious
+     - Placement repair puts the first SLVT cell into the placed DEF. The floorplan check, the pictures, the scan, collar, observation and x-propagation checks and the drop analysis read LVT and RVT views only, so CI fails on the placed DEF, ``make signoff`` stops at its final picture before sign-off starts, and the drop analysis leaves out the SLVT cells' power.
+     - Every LEF and Liberty list of the project comes from one list of thresholds; every own check and CI run once on a placed layout that holds SLVT cells before SLVT lands.
+     - CI and every own check on a layout with SLVT cells
+     - open
+   * - SG-2
+     - serious
+     - ``check-vt`` reads the placed DEF only. Repair after the tree, after global route and after routing adds SLVT, so a final layout at 29% passes at the 20% that placement left, and its all-SLVT planted fault can catch neither a wrong file nor a share just over the bar.
+     - ``check-vt`` reads the layout being signed off, fails over 28% and on any SLVT hold buffer, clock-tree, spare or tie cell, and its planted fault is that layout at 28.1%.
+     - ``check-vt`` and its fault in the release call
+     - open
+   * - SG-3
+     - serious
+     - Taking in only the clock and the macro power leaves the project's own budgets of the scan ports in ``func`` and ``bist`` (555 ps) above the half period that the constraints give them (468.75 ps), so ``sdc`` fails; the shift mode keeps 445 to 610 ps against the new constraints; the hand-off SDC fault looks for 445 ps and stops the release call after sign-off; the port window stays 56 ps; and the release call compares with release 1.1's manifest.
+     - The commit that takes the grade in takes every 900 MHz figure of the tree, found by search, each of these among them.
+     - CI on the grade's first commit; the release call's hand-off fault and comparison
+     - open: taken in, CI and the release call to run
+   * - SG-4
+     - serious
+     - ``check-cells`` keeps release 1.2's cap of 20,000 cells added, which fails at 48.0% utilization, some 83 um2 above release 1.2 and below the grade's 49.1% budget; raising the cap instead leaves release 1.1's breakdown (29,289) under the bar, so the planted fault fails.
+     - The added-cell cap goes with release 1.2; ``check-cells`` keeps the bar of 1,000 hold buffers on scan links, on which its fault is keyed; utilization at most 49.1% is the area goal.
+     - ``check-cells`` and its fault; the ``utilisation_pct`` goal
+     - open
+   * - SG-5
+     - minor
+     - The drop analysis by BIST group gives every cell its functional power, and its functional case switches on all 18 macros, so that case bounds every group. At 1.185 times the power it reads about 3.1% whatever ``NUM_GROUPS`` is, and the script wrote in 3 groups.
+     - Smaller groups are dropped as a lever and the grid is strengthened; the script takes ``NUM_GROUPS`` from the RTL; a group may be analyzed with the BIST run's own activity if both figures are recorded.
+     - ``make ir-groups`` on the grade's layout
+     - open: the grouping and the macro power are read from the RTL and the limits
+   * - SG-6
+     - minor
+     - M8 and M9 already carry straps at the widest that the deck allows, so added grid metal can only go on M5 to M7, which carry the crossbar over the macro rows and nearly every signal pin.
+     - Strap changes go on M5 to M7 and are priced in tracks at global route, with no overflow, before they are taken.
+     - ``make channels`` at global route in the run record of the grid change
+     - open

@@ -12,6 +12,25 @@ release commit 98cbe0c) is the layout of release 1.0 (run r09, release commit fa
 Signals use M1 to M7, and M8 and M9 carry power only. What the ports do is specified in the interface
 document (Wolin-MXIQ interface), and the block's sizes and derivations in the block specification.
 
+These notes describe release 1.2 at 900 MHz. Release 2.0, in work and not released, is the same block at 1066.7 MHz
+in the same outline and pins (block specification, section Speed grade at 1066 MHz). For a chip it changes:
+
+=================================================  ==================  ==================
+Item                                               Release 1.2         Release 2.0
+=================================================  ==================  ==================
+``clk`` in functional and BIST operation           1.111 ns            0.9375 ns
+External delay, ``disp_*`` and ``rob_*``           445 ps              380 ps
+External delay, ``br_*``                           610 ps              515 ps
+External delay, ``mu_*``                           390 ps              330 ps
+External delay, ``ld_*`` and ``st_*``              555 ps              470 ps
+External delay, ``scan_in`` and ``scan_out``       555 ps              468.75 ps
+Port registers around the mean clock arrival       within 56 ps        within 46.9 ps
+Active ``fakeram7_64x256``, ``fakeregfile_32x46``  3 and 0.8 mW        3.56 and 0.95 mW
+=================================================  ==================  ==================
+
+The core's side of each port must close to the tighter budget. The macro power in the BIST groups' table (section
+Memory BIST) is already the grade's; every other figure of these notes is release 1.2's until release 2.0 is made.
+
 Ports by edge
 -------------
 
@@ -290,12 +309,12 @@ Power above):
 =====  ================================  =====  ======================  ======
 Group  Macros                            Count  Macro power (estimate)  Cycles
 =====  ================================  =====  ======================  ======
-0      payload lo and hi, banks 0, 3, 6  8      19.6 mW                 640
-1      banks 1, 4, 7                     6      18.0 mW                 640
-2      banks 2, 5                        4      12.0 mW                 640
+0      payload lo and hi, banks 0, 3, 6  8      23.3 mW                 640
+1      banks 1, 4, 7                     6      21.4 mW                 640
+2      banks 2, 5                        4      14.2 mW                 640
 =====  ================================  =====  ======================  ======
 
-The macro power is the specification's estimate (3 mW an active ``fakeram7_64x256``, 0.8 mW an active
+The macro power is the specification's estimate (3.56 mW an active ``fakeram7_64x256``, 0.95 mW an active
 ``fakeregfile_32x46``). A group marches 64 words with 10 operations each, one a cycle, so it takes 64 x 10 = 640
 cycles. The ``fakeregfile_32x46`` has 32 words and ignores the others.
 

@@ -25,7 +25,7 @@ Ports
 ================================  ======  =====  ==================================================================
 Port                              Dir     Clock  Function
 ================================  ======  =====  ==================================================================
-``clk``                           in             Core clock, 1.111 ns
+``clk``                           in             Core clock, 0.9375 ns from release 2.0 (1.111 ns up to release 1.2)
 ``rst_n``                         in             Core domain reset, active low, asynchronous assertion
 ``pclk``                          in             APB clock, 10 ns, asynchronous to ``clk``
 ``presetn``                       in             APB domain reset, active low, asynchronous assertion
@@ -271,6 +271,8 @@ first cycle after ``rst_n`` is released                      is still 1, else as
 Release 1.0 ignored these writes without error, with the same wait states, and its ``ID`` read revision 0x01.
 Release 1.1 makes the change on the layout of 1.0 (specification, section Release 1.1), and release 1.2 keeps it
 in a new layout with the same pins; no port or register of this document differs between releases 1.1 and 1.2.
+Release 2.0 keeps them too, and changes only the clock and the port budgets (specification, section Speed grade
+at 1066 MHz).
 
 Memory test
 -----------

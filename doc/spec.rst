@@ -3,8 +3,9 @@ Wolin-MXIQ block specification
 
 ``mxiq`` is the matrix issue queue and tile register file that sits beside the matrix unit of one core. It takes
 matrix instructions from decode before they retire, renames their tiles, issues them in order and streams every tile
-operation as 16 row accesses to the tile banks. It is one flat ASAP7 block clocked at 900 MHz (1.111 ns). The ports,
-the dispatch word, the APB registers and everything else seen from outside are specified in the interface document
+operation as 16 row accesses to the tile banks. It is one flat ASAP7 block clocked at 900 MHz (1.111 ns) up to
+release 1.2, and at 1066.7 MHz (0.9375 ns) from release 2.0 (section Speed grade at 1066 MHz). The ports, the
+dispatch word, the APB registers and everything else seen from outside are specified in the interface document
 (Wolin-MXIQ interface), which this page does not repeat.
 
 Sizes
@@ -913,3 +914,84 @@ by the ``record`` check. Every check of the project's own passed with its plante
 was written, read back and compared with release 1.1's: the LEF abstract and the BIST description are byte for byte
 release 1.1's, so the outline and every pin's layer and position are unchanged. Release 1.2 is not signed off on
 the power goal; every limit of this specification is met.
+
+Speed grade at 1066 MHz (release 2.0)
+-------------------------------------
+
+Release 2.0 is the same block at a faster clock. The next chip pairs the core with LPDDR5X-8533, whose command clock
+is 8,533 MT/s over 8, 1066.7 MHz, and the core clock stays locked 1:1 to it, so ``clk`` runs at 0.9375 ns in
+``func`` and ``bist``. The function is the same cycle for cycle at every port, with the same 8 banks and 18 macros,
+the same outline and die, and every signal pin at the same layer and position in the LEF abstract, so that a chip's
+floorplan takes the block unchanged. The sections above keep their text for 900 MHz, the clock of releases 1.0 to
+1.2; this section states the grade, and where it differs from them, it holds.
+
+The core's other units close to the same share of the shorter cycle, so each port budget keeps its share of the
+period at 900 MHz and is rounded up to 5 ps. A macro's power is an energy per access times the clock, so its estimate
+scales with the clock ratio, 1.111 / 0.9375 = 1.185:
+
+=====================================  ==============  ======  ================
+Item                                   At 1.111 ns     Share   At 0.9375 ns
+=====================================  ==============  ======  ================
+``clk`` in ``func`` and ``bist``       1.111 ns                0.9375 ns
+``disp_*``, ``rob_*``                  445 ps          40.1%   380 ps
+``br_*``                               610 ps          54.9%   515 ps
+``mu_*``                               390 ps          35.1%   330 ps
+``ld_*``, ``st_*``                     555 ps          50.0%   470 ps
+Active ``fakeram7_64x256``             3.0 mW                  3.56 mW
+Active ``fakeregfile_32x46``           0.8 mW                  0.95 mW
+=====================================  ==============  ======  ================
+
+Unchanged: ``pclk`` at 10 ns, scan shift at 10 ns on ``clk``, the APB budget of 4 ns, the uncertainties (33 ps for
+setup, 8 ps for hold), the corners, 5% OCV, the 3% drop a rail, M1 to M7 for signals, the cell ceiling, the
+testbench goals, the die, and the names of the level, clocks, modes and port prefixes.
+
+The project's own budgets follow. The constraints give the scan data ports half the period in every mode, 468.75 ps
+in ``func`` and ``bist``, whose budget is that rounded down to 5 ps, 465 ps. In the shift mode the functional ports
+keep their functional budgets (380, 515, 330 and 470 ps) against the 10 ns clock. The port registers stay within 5%
+of the period of the mean clock arrival, 46.9 ps. The time left inside the block is the period less the setup
+uncertainty (937.5 - 33 = 904.5 ps) less the external delay:
+
+============================  ================  ===============  ===================================
+Interface                     External delay    Left inside      Inside, after a 46.9 ps clock skew
+============================  ================  ===============  ===================================
+Dispatch, commit              380 ps            524.5 ps         477.6 ps
+Branch resolution             515 ps            389.5 ps         342.6 ps
+Matrix unit                   330 ps            574.5 ps         527.6 ps
+Load and store                470 ps            434.5 ps         387.6 ps
+APB (10 ns)                   4,000 ps          5,967 ps         5,920.1 ps
+Scan data, func and bist      468.75 ps         435.75 ps        388.85 ps
+Scan, resets, shift (10 ns)   5,000 ps          4,967 ps         4,920.1 ps
+============================  ================  ===============  ===================================
+
+Every path loses 173.6 ps of the period, and the port paths only the block's share of it. The estimates of the
+internal paths (section Timing budgets) stay under the 904.5 ps: the macro read to the north band register at about
+615 ps, and the dispatch register through rename to the queue and payload write at about 700 ps. Release 1.2 met
+1.111 ns at SS with +42.3 ps, with LVT and RVT cells only, so the grade is closed with these levers, in this order,
+each judged on a placed or globally routed layout:
+
+1. Threshold. LVT stays the base. SLVT goes only onto cells of failing setup paths, by repair after placement and
+   after routing, and stays at or below 28% of the cells of the final layout. Hold buffers, clock-tree cells, spare
+   cells and tie cells are never SLVT, because SLVT makes hold at FF worse and leaks most. Every script that reads
+   cell views takes them from one list of thresholds.
+2. Placement and buffering. Port registers and wide enables (the skid heads behind ``ld_valid`` and ``st_ready``,
+   the crossbar selects) are placed and buffered for the new budgets, and their enables may be duplicated in the
+   netlist.
+3. RTL. A path class that the first two cannot close is changed in the RTL, with the timing report as its reason:
+   a duplicated or moved register inside the block, never a new cycle at a port, so the locked testbench passes
+   unchanged and dispatch to first operand stays 7 cycles.
+
+Every margin that repair uses is written down with its reason, and none is lowered to reach a target.
+
+Power rises by about the clock ratio and by the SLVT cells' leakage. The drop analysis by BIST group gives every cell
+its functional power in every case, and its functional case switches on all 18 macros, so that case bounds every
+group: it read 2.60% on VSS at 900 MHz (release 1.2, run r21) and is expected near 3.1% at the new clock, whatever
+the number of groups. The grid therefore must carry more metal, on M5 to M7, since M8 and M9 already carry straps at
+the widest that the deck allows; each strap change is priced in routing tracks at global route first. The analysis
+takes the grouping from the RTL's ``NUM_GROUPS`` and each macro's power from the limits.
+
+Release 1.2 routed at 47.90% utilization, and releases 1.0 and 1.1 at 49.10%, which routed and signed off in this
+outline, so the grade may use up to 49.1%. The cap of 20,000 cells added in layout was release 1.2's recovery
+target and does not hold for the grade; the cells added are reported by step. Hold at FF grows with faster cells, so
+the chains stay stitched after the tree and the hold buffers on scan links stay at most 1,000.
+
+The testbench is locked as release 1.1 runs it, and every run is given the new period.

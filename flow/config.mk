@@ -35,6 +35,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*DC_ASAP7* DFF
 
 # Floorplan
 export OUTLINE_UTILIZATION = 48
+# Utilization that the layout may fill, which make check-floorplan holds the placed layout to: the area goal of the
+# speed grade, at which releases 1.0 and 1.1 routed and signed off in this outline
+export PLACED_UTILIZATION_LIMIT = 49.1
 export OUTLINE_ASPECT = 1.6
 # The core outline fixed at RTL freeze, width and height in um: what the two settings above gave for the frozen
 # netlist. The floorplan uses it and still prints the derived outline beside it.
@@ -60,7 +63,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # Clock tree
-# A BUFx12-class tree. The port registers must stay within 56 ps of the mean arrival, so the tool include adds
+# A BUFx12-class tree. The port registers must stay within 46.9 ps (5% of the period) of the mean arrival, so the tool include adds
 # its tree builder's bound on skew (CTS_TOOL_ARGS). Port budgets follow the built tree, so timing repair waits
 # for the SDC to be read again.
 export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \

@@ -16,8 +16,28 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 set supply 0.7
 set limit_pct 3.0
-set group_count 3
 set block [ord::get_db_block]
+
+# The BIST grouping is the RTL's NUM_GROUPS, and each macro's active power is the limits' estimate in mW, both
+# given by the make file.
+set group_count $::env(NUM_GROUPS)
+if {![string is integer -strict $group_count] || $group_count < 1} {
+  utl::error FLW 973 "NUM_GROUPS must be a positive integer, not '$group_count'"
+}
+set macro_power_mw [dict create]
+foreach entry $::env(MACRO_POWER) {
+  if {![regexp {^(\w+)=([0-9.]+)$} $entry -> master power]} {
+    utl::error FLW 974 "Unreadable macro power entry '$entry'"
+  }
+  dict set macro_power_mw $master $power
+}
+foreach master {fakeram7_64x256 fakeregfile_32x46} {
+  if {![dict exists $macro_power_mw $master]} {
+    utl::error FLW 975 "No macro power for $master in '$::env(MACRO_POWER)'"
+  }
+}
+puts "Macro power: [join [lmap {master power} $macro_power_mw {format "%s %s mW" $master $power}] {, }];\
+  $group_count BIST groups"
 
 # Feed points from the bump file, one source a bump on its M9 strap
 set bumps [open $::env(BUMPS_FILE)]
@@ -39,15 +59,15 @@ foreach net {VDD VSS} {
   }
 }
 
-# Macros by BIST group: bank b in group b mod 3, the payload macros in group 0
+# Macros by BIST group: bank b in group b mod NUM_GROUPS, the payload macros in group 0
 set macros {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
   if {$master eq "fakeram7_64x256" && [regexp {g_bank\\?\[(\d+)\\?\]} $name -> bank]} {
-    dict set macros $name [list [expr {$bank % $group_count}] 0.003]
+    dict set macros $name [list [expr {$bank % $group_count}] [expr {1e-3 * [dict get $macro_power_mw $master]}]]
   } elseif {$master eq "fakeregfile_32x46"} {
-    dict set macros $name [list 0 0.0008]
+    dict set macros $name [list 0 [expr {1e-3 * [dict get $macro_power_mw $master]}]]
   }
 }
 if {[dict size $macros] != 18} {

@@ -26,7 +26,7 @@ foreach line [split [read $config] "\n"] {
   }
 }
 close $config
-foreach name {OUTLINE_UTILIZATION OUTLINE_ASPECT MACRO_PIN_HALO MACRO_BACK_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+foreach name {OUTLINE_UTILIZATION PLACED_UTILIZATION_LIMIT OUTLINE_ASPECT MACRO_PIN_HALO MACRO_BACK_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
   if {![dict exists $settings $name]} {
     fail "the flow sets no $name"
     dict set settings $name 0
@@ -51,8 +51,9 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
 puts [format "Utilization %.1f%% of a %.1f x %.1f um core" $utilization $core_width $core_height]
-if {$utilization > [dict get $settings OUTLINE_UTILIZATION]} {
-  fail [format "utilization %.1f%% is over the %s%% that the outline is sized for" $utilization [dict get $settings OUTLINE_UTILIZATION]]
+if {$utilization > [dict get $settings PLACED_UTILIZATION_LIMIT]} {
+  fail [format "utilization %.1f%% is over the %s%% that the layout may fill (the outline was sized for %s%%)" \
+    $utilization [dict get $settings PLACED_UTILIZATION_LIMIT] [dict get $settings OUTLINE_UTILIZATION]]
 }
 
 # Macros: low halves west, high halves east, pairs facing across channels (MY then R0)

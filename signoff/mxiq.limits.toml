@@ -1,4 +1,4 @@
-# Wolin-MXIQ, flat block mxiq: the specification's limits.
+# Wolin-MXIQ, flat block mxiq: the specification's limits at the 1066 MHz speed grade.
 
 kind = "block"
 kit = "asap7"
@@ -13,16 +13,17 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# Estimated power of an active macro, from the specification.
+# Estimated power of an active macro: the specification's 3.0 and 0.8 mW at 900 MHz, scaled with the clock
+# to 1066.7 MHz.
 [power]
-macro_mw.fakeram7_64x256 = 3.0
-macro_mw.fakeregfile_32x46 = 0.8
+macro_mw.fakeram7_64x256 = 3.56
+macro_mw.fakeregfile_32x46 = 0.95
 
-# Core clock, 900 MHz, and the APB clock, 100 MHz.
+# Core clock, 1066.7 MHz, locked 1:1 to the command clock of LPDDR5X-8533, and the APB clock, 100 MHz.
 [[timing.clock]]
 name = "clk"
 modes = ["func", "bist"]
-period_ns = 1.111
+period_ns = 0.9375
 uncertainty_ns = [0.008, 0.033]
 
 [[timing.clock]]
@@ -38,33 +39,36 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
 
+# Port budgets keep their share of the period at 900 MHz (445, 610, 390 and 555 ps of 1.111 ns), rounded up
+# to 5 ps.
+
 # Dispatch, commit and completion.
 [[timing.port]]
 name = ["disp_*", "rob_*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.445]
-output_ns = [0.0, 0.445]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
 
 # Branch resolution, from across the core.
 [[timing.port]]
 name = ["br_*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.610]
-output_ns = [0.0, 0.610]
+input_ns = [0.0, 0.515]
+output_ns = [0.0, 0.515]
 
 # Matrix unit, abutted.
 [[timing.port]]
 name = ["mu_*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.390]
-output_ns = [0.0, 0.390]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
 
 # Core memory pipeline.
 [[timing.port]]
 name = ["ld_*", "st_*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.555]
-output_ns = [0.0, 0.555]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
 
 [[timing.port]]
 name = ["apb_*"]

@@ -89,12 +89,14 @@ modes = ["func", "bist"]
 reason = "assertion reaches the synchronous resets and the output gates through each synchronizer's asynchronous clear; a reset is held for at least two cycles, so every register settles to its reset value before the synchronous release"
 
 # Port budgets that the specification leaves to the project: the scan data ports in every mode, and the
-# functional ports in the shift mode, which keep their functional budgets against the 10 ns shift clock
+# functional ports in the shift mode, which keep their functional budgets against the 10 ns shift clock. The
+# constraints give the scan data ports half the period, 468.75 ps at 0.9375 ns; their budget in the functional
+# modes is that, rounded down to 5 ps.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.555]
-output_ns = [0.0, 0.555]
+input_ns = [0.0, 0.465]
+output_ns = [0.0, 0.465]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*", "scan_en", "rst_n", "presetn"]
@@ -105,26 +107,26 @@ output_ns = [0.0, 5.0]
 [[timing.port]]
 name = ["disp_*", "rob_*"]
 modes = ["shift"]
-input_ns = [0.0, 0.445]
-output_ns = [0.0, 0.445]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
 
 [[timing.port]]
 name = ["br_*"]
 modes = ["shift"]
-input_ns = [0.0, 0.610]
-output_ns = [0.0, 0.610]
+input_ns = [0.0, 0.515]
+output_ns = [0.0, 0.515]
 
 [[timing.port]]
 name = ["mu_*"]
 modes = ["shift"]
-input_ns = [0.0, 0.390]
-output_ns = [0.0, 0.390]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
 
 [[timing.port]]
 name = ["ld_*", "st_*"]
 modes = ["shift"]
-input_ns = [0.0, 0.555]
-output_ns = [0.0, 0.555]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
 
 [[timing.port]]
 name = ["apb_*"]

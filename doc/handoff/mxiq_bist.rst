@@ -106,12 +106,12 @@ and the macros of the other groups stay idle.
 =====  ================================  =====  ======================  ======
 Group  Macros                            Count  Macro power (estimate)  Cycles
 =====  ================================  =====  ======================  ======
-0      payload lo and hi, banks 0, 3, 6  8      19.6 mW                 640
-1      banks 1, 4, 7                     6      18.0 mW                 640
-2      banks 2, 5                        4      12.0 mW                 640
+0      payload lo and hi, banks 0, 3, 6  8      23.3 mW                 640
+1      banks 1, 4, 7                     6      21.4 mW                 640
+2      banks 2, 5                        4      14.2 mW                 640
 =====  ================================  =====  ======================  ======
 
-The macro power is the specification's estimate (3 mW an active ``fakeram7_64x256``, 0.8 mW an active
+The macro power is the specification's estimate (3.56 mW an active ``fakeram7_64x256``, 0.95 mW an active
 ``fakeregfile_32x46``). A group marches 64 words with 10 operations each, one a cycle, so it takes 64 x 10 = 640
 cycles. The ``fakeregfile_32x46`` has 32 words and ignores the others.
 

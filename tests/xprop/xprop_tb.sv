@@ -82,7 +82,7 @@ module xprop_tb;
   initial begin
     clk = 1'b0;
     wait (clocks_on);
-    forever #0.5555 clk = ~clk;
+    forever #0.46875 clk = ~clk;
   end
   initial begin
     pclk = 1'b0;
