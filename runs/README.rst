@@ -238,6 +238,16 @@ the manifests of the hand-off packages of releases 1.0, 1.1 and 1.2, and ``r13_h
      - 0 router, 0 deck
      - 86,082 placed, 19,052 added in layout (the layout of r18)
      - 80,061
+   * - `r22 <r22_measure.rst>`_
+     - b6f9394 RTL, 77e3ff7: release 1.2's flow under the speed grade's constraints (0.9375 ns)
+     - GDS at 8 threads; timing by stage and failing endpoints by path class, drop, and grid trials on the placed database
+     - -7.9 at global route, +10.4 routed
+     - -7.9 at global route
+     - +33.9 / +8.2 at global route, +21.3 / +9.9 routed
+     - 190
+     - not run
+     - 92,565 at global route, 13,637.4 um2 of cells
+     - 80,061
    * - r08x (in the r08 record)
      - bc44c57, 0f246b2 with ``SCAN_RESTITCH = 1``
      - GDS, scan chains stitched again after the tree
