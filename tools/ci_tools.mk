@@ -13,10 +13,11 @@ equiv_reference = $(SYNTH_TOOL) ref --top $(SYNTH_TOP) $(addprefix --lib ,$(SYNT
   --remove-port scan_out --findings $(1).findings -o $(1) $(SYNTH_RTL) > $(2) 2>&1
 
 # Job file from the template, with the libraries copied into in/lib
-# The macros' Liberty files go in too: the reference holds them as cells of the library, not as boxes.
+# The macros' Liberty files go in too: the reference holds them as cells of the library, not as boxes. The layout's
+# netlist may hold cells of every threshold of the project, so the slow corner's libraries of all of them go in.
 # $(1) working folder
 equiv_job = mkdir -p $(1)/in/lib && \
-  for lib in $(SYNTH_LIBS); do \
+  for lib in $(CHECK_LIB_FILES); do \
     name=$$(basename $$lib .gz); \
     case $$lib in *.gz) gzip -dc $$lib > $(1)/in/lib/$$name ;; *) cp $$lib $(1)/in/lib/$$name ;; esac; \
   done && \

@@ -1,6 +1,13 @@
 # Router hook after detailed routing: timing repair on extracted parasitics, under the flow's constraints and then
 # under those of the shift mode
 
+# Setup first, with the thresholds that the project keeps for setup repair (flow/setup_vts.tcl), and with neither
+# hold nor design repair, which must not take them.
+source [file join [file dirname [info script]] .. flow setup_vts.tcl]
+with_setup_vts {
+  repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -skip_hold -skip_design
+}
+
 # Hold into the macros loses some 25 ps at the fast corner between global and detailed routing, once the wires to
 # the macro clock pins are routed, so hold is repaired again here. The router's own command extracts, repairs,
 # routes the changes and undoes a round that loses.

@@ -4,7 +4,8 @@ set threads $::env(SYNTH_THREADS)
 set_thread_count $threads
 
 # Libraries
-# LVT and RVT only: the specification caps SLVT at 28% of cells, and LVT alone is fast enough at 1.111 ns.
+# The base thresholds only (SYNTH_LIBS, from the project's list of thresholds): SLVT goes only onto cells of failing
+# setup paths, by the layout's repair, and the specification caps it at 28% of cells.
 foreach lib $::env(SYNTH_LIBS) {
   read_liberty $lib
 }
