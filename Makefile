@@ -1,5 +1,6 @@
 # Build of mxiq: synthesis, floorplan and placement, with the next stages still to come
 
+include thresholds.mk
 include tools/tools.mk
 include handoff.mk
 include checks.mk
@@ -33,11 +34,9 @@ MODE_SDCS := constraints/func.sdc constraints/bist.sdc constraints/shift.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 # Synthesis settings
-# The slow corner's LVT and RVT libraries, the macros last since the first file sets the time unit.
-SYNTH_LIBS := $(foreach vt,LVT RVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122 SIMPLE_$(vt)_SS_nldm_211120 \
-  AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120,$(LIB_DIR)/asap7sc7p5t_$(group).lib.gz) \
-  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
-  $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeregfile_32x46.lib
+# The slow corner's libraries of the base thresholds (thresholds.mk), the macros last since the first file sets the
+# time unit.
+SYNTH_LIBS := $(call vt_cell_libs,$(BASE_VTS),SS) $(MACRO_LIB_FILES)
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
 SYNTH_CLOCK_GATE := ICGx1_ASAP7_75t_R
 NUM_BANKS ?= 8
@@ -57,9 +56,9 @@ export SYNTH_THREADS := $(THREADS)
 FLOW_RESULTS := $(BUILD_DIR)/results/asap7/mxiq/base
 FLOW_LOGS := $(BUILD_DIR)/logs/asap7/mxiq/base
 FLOW_REPORTS := $(BUILD_DIR)/reports/asap7/mxiq/base
-FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/fences.tcl flow/collar_fence.tcl flow/reset_sync.tcl flow/place_repair.tcl flow/port_buffers.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/export_def.tcl
-CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/shift_repair.tcl constraints/shift.sdc
+FLOORPLAN_INPUTS := flow/config.mk thresholds.mk flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
+PLACE_INPUTS := flow/fences.tcl flow/collar_fence.tcl flow/reset_sync.tcl flow/setup_vts.tcl flow/place_repair.tcl flow/port_buffers.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/export_def.tcl
+CTS_INPUTS := flow/setup_vts.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/shift_repair.tcl constraints/shift.sdc
 ORFS = cd $(BUILD_DIR) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(BUILD_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) \
   $(FLOW_TOOL_VARS)
@@ -128,8 +127,7 @@ place: floorplan
 	  $(PNR_TOOL) -exit $(abspath flow/export_def.tcl) > $(FLOW_LOGS)/3_6_export_def.log 2>&1)
 
 # Tech and cell views for the tools that read DEF
-CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+# CELL_LEFS comes from the list of thresholds (thresholds.mk).
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 picture: place
@@ -139,14 +137,13 @@ picture: place
 
 # Gate on the placed design in every mode: an unmatched constraint, an unconstrained endpoint, an illegal
 # macro or an unconnected supply fails it.
-CHECK_LIB_FILES := $(filter-out %SEQ_SLVT%,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_[LR]VT_SS_nldm_2*.lib*)) \
-  $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeregfile_32x46.lib
-# At FF the platform's SIMPLE_RVT file of 211120 is a link to that of 250407, so the pattern finds one library
-# twice; it is read once, from the file that sign-off reads.
-FAST_LIB_FILES := $(filter-out %SEQ_SLVT% %_250407.lib.gz,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_[LR]VT_FF_nldm_2*.lib*)) \
-  $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeregfile_32x46.lib
+# CHECK_LIB_FILES (SS) and FAST_LIB_FILES (FF) come from the list of thresholds (thresholds.mk), one file a library.
+# At FF the platform's SIMPLE_RVT file of 211120 is a link to that of 250407, and the list names the first, which
+# sign-off reads.
 HOLD_SLACK_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk)
-DONT_USE_CELLS := $(shell sed -n 's/^override export DONT_USE_CELLS = //p' flow/config.mk)
+BASE_DONT_USE_CELLS := $(shell sed -n 's/^export BASE_DONT_USE_CELLS = //p' flow/config.mk)
+SETUP_ONLY_DONT_USE := $(foreach tag,$(SETUP_ONLY_VT_TAGS),*_ASAP7_75t_$(tag))
+DONT_USE_CELLS := $(BASE_DONT_USE_CELLS) $(SETUP_ONLY_DONT_USE)
 
 check-place: place
 	@for sdc in $(MODE_SDCS) $(FLOW_SDC); do \
@@ -171,6 +168,7 @@ check-floorplan-fault: $(call flow_prerequisites,place)
 	  echo "check-floorplan-fault: the check passed a flipped macro"; exit 1; \
 	else echo "check-floorplan-fault: the check failed on the flipped macro, as it must"; fi
 
+ci-flow: VT_STAGE := 3_place
 ci-flow: check-place check-floorplan check-floorplan-fault check-vt check-vt-fault
 
 cts: place
@@ -184,7 +182,7 @@ groute: cts
 	$(call stage,groute,$(STAMPS)/cts,$(FLOW_RESULTS)/5_1_grt.odb,$(ORFS) do-5_1_grt)
 
 route: groute
-	$(call stage,route,$(STAMPS)/groute $(ROUTE_TOOL_HOOKS) constraints/shift.sdc,$(FLOW_RESULTS)/5_route.odb,\
+	$(call stage,route,$(STAMPS)/groute $(ROUTE_TOOL_HOOKS) flow/setup_vts.tcl constraints/shift.sdc,$(FLOW_RESULTS)/5_route.odb,\
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Final report, GDS merge and the final DEF that sign-off reads
@@ -210,17 +208,75 @@ channels: groute
 	  { tail -5 $(FLOW_REPORTS)/5_1_channels.rpt; exit 1; }
 	@sed -n '/^channel/,$$p' $(FLOW_REPORTS)/5_1_channels.rpt
 
-# SLVT share of the placed design against the specification's 28%, and the same check on a netlist whose
-# cells are all turned into SLVT, which it must fail.
+# Threshold shares of the layout under sign-off against the specification's 28% of SLVT, and no SLVT hold buffer,
+# clock-tree, spare or tie cell. It reads the final DEF (make signoff and the release call), or the placed DEF
+# with VT_STAGE=3_place (CI). The fault targets plant a copy of that layout with cells turned into SLVT just over
+# the limit (28.1%), and one with a single SLVT hold buffer, and the check must fail on both.
 VT_LIMIT := 28
-check-vt: $(call flow_prerequisites,place)
-	python3 scripts/check_vt.py --limit $(VT_LIMIT) $(FLOW_RESULTS)/3_place.def
+VT_FAULT_SHARE := 28.1
+VT_STAGE ?= 6_final
+VT_LAYOUT_DEF = $(FLOW_RESULTS)/$(VT_STAGE).def
+VT_STAGE_TARGET = $(if $(filter 3_place,$(VT_STAGE)),place,gds)
+VT_SLVT_LEF = $(call vt_cell_lefs,$(SETUP_ONLY_VTS))
+check-vt: $(call flow_prerequisites,$(VT_STAGE_TARGET))
+	python3 scripts/check_vt.py --limit $(VT_LIMIT) $(VT_LAYOUT_DEF)
 
-check-vt-fault: $(call flow_prerequisites,synth)
-	@sed -E 's/_ASAP7_75t_[LR] /_ASAP7_75t_SL /' $(SYNTH_NETLIST) > $(BUILD_DIR)/all_slvt.v
-	@if python3 scripts/check_vt.py --limit $(VT_LIMIT) $(BUILD_DIR)/all_slvt.v; then \
-	  echo "check-vt-fault: the check passed a netlist of SLVT cells"; exit 1; \
-	else echo "check-vt-fault: the check failed on the SLVT netlist, as it must"; fi
+check-vt-fault: $(call flow_prerequisites,$(VT_STAGE_TARGET))
+	@mkdir -p $(BUILD_DIR)/vt
+	@python3 scripts/check_vt.py --plant share --share $(VT_FAULT_SHARE) --sl-lef $(VT_SLVT_LEF) \
+	  --output $(BUILD_DIR)/vt/slvt_over_limit.def $(VT_LAYOUT_DEF)
+	@status=0; python3 scripts/check_vt.py --limit $(VT_LIMIT) $(BUILD_DIR)/vt/slvt_over_limit.def || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "check-vt-fault: the check did not fail as it must on the layout at $(VT_FAULT_SHARE)% SLVT (exit $$status)"; exit 1; fi
+	@echo "check-vt-fault: the check failed on the layout at $(VT_FAULT_SHARE)% SLVT, as it must"
+	@python3 scripts/check_vt.py --plant hold --sl-lef $(VT_SLVT_LEF) --output $(BUILD_DIR)/vt/slvt_hold_buffer.def \
+	  $(VT_LAYOUT_DEF)
+	@status=0; python3 scripts/check_vt.py --limit $(VT_LIMIT) $(BUILD_DIR)/vt/slvt_hold_buffer.def || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "check-vt-fault: the check did not fail as it must on an SLVT hold buffer (exit $$status)"; exit 1; fi
+	@echo "check-vt-fault: the check failed on the layout with an SLVT hold buffer, as it must"
+
+# Spare cells of the routed layout: about 1% of the other cells' area (at least 0.9%) and a group within about 40 um
+# of every register. The check must fail on the same layout read without the spare groups of the middle and north
+# bands.
+SPARE_MIN_SHARE := 0.9
+SPARE_MAX_DISTANCE := 40
+SPARE_ENV = LAYOUT_DB=$(FLOW_RESULTS)/6_final.odb SPARE_MIN_SHARE=$(SPARE_MIN_SHARE) SPARE_MAX_DISTANCE=$(SPARE_MAX_DISTANCE)
+.PHONY: check-spares check-spares-fault
+check-spares: $(call flow_prerequisites,gds)
+	@mkdir -p $(BUILD_DIR)/spares
+	@$(SPARE_ENV) $(PNR_TOOL) -exit $(abspath flow/spare_report.tcl) > $(BUILD_DIR)/spares/spares.log 2>&1 || status=$$?; \
+	grep -E "^(Spare groups|SPARE)" $(BUILD_DIR)/spares/spares.log; \
+	grep -q "^SPARE PASS" $(BUILD_DIR)/spares/spares.log && [ -z "$$status" ]
+
+check-spares-fault: $(call flow_prerequisites,gds)
+	@mkdir -p $(BUILD_DIR)/spares
+	@if $(SPARE_ENV) SPARE_DROP='spare_[mn]*' $(PNR_TOOL) -exit $(abspath flow/spare_report.tcl) \
+	  > $(BUILD_DIR)/spares/fault.log 2>&1; then \
+	  echo "check-spares-fault: the check passed the layout without its middle and north spare groups"; exit 1; fi
+	@grep -E "^(Spare groups|SPARE)" $(BUILD_DIR)/spares/fault.log
+	@grep -q "^SPARE FAIL: register" $(BUILD_DIR)/spares/fault.log || \
+	  { echo "check-spares-fault: the run failed for another reason ($(BUILD_DIR)/spares/fault.log)"; exit 1; }
+	@echo "check-spares-fault: the check failed on the layout without its middle and north spare groups, as it must"
+
+# Outline and signal pins of the routed layout against release 1.2's LEF abstract (tests/pins, written by
+# scripts/pin_table.py from run r21's hand-off package), so that a chip's floorplan takes the block unchanged. The
+# check must fail on a copy of the layout with disp_valid moved by one track.
+PIN_REFERENCE := tests/pins/mxiq_pins_release_1.2.txt
+.PHONY: check-pins check-pins-fault
+check-pins: $(call flow_prerequisites,gds)
+	python3 scripts/pin_table.py compare $(PIN_REFERENCE) $(FLOW_RESULTS)/6_final.def
+
+check-pins-fault: $(call flow_prerequisites,gds)
+	@mkdir -p $(BUILD_DIR)/pins
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  moved = re.sub(r"(- disp_valid \+ NET .*?\+ FIXED \( \d+ )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 144), \
+	  text, count=1, flags=re.S); assert moved != text; open(sys.argv[2], "w").write(moved)' \
+	  $(FLOW_RESULTS)/6_final.def $(BUILD_DIR)/pins/moved_pin.def
+	@status=0; python3 scripts/pin_table.py compare $(PIN_REFERENCE) $(BUILD_DIR)/pins/moved_pin.def \
+	  > $(BUILD_DIR)/pins/fault.log 2>&1 || status=$$?; cat $(BUILD_DIR)/pins/fault.log; \
+	if [ $$status -eq 1 ] && grep -q "^PINS FAIL: pin disp_valid " $(BUILD_DIR)/pins/fault.log && \
+	  [ $$(grep -c "^PINS FAIL" $(BUILD_DIR)/pins/fault.log) -eq 1 ]; then \
+	  echo "check-pins-fault: the check failed on the moved disp_valid alone, as it must"; \
+	else echo "check-pins-fault: the check did not fail as it must on the moved pin"; exit 1; fi
 
 # Feed points for the drop analysis at the bump sites
 BUMP_PITCH := 36
@@ -233,8 +289,7 @@ bumps: floorplan
 # Static IR drop at the bump sites: the functional case with every macro at its stated power, then each BIST group
 # with only its own macros on. The check must fail when the block is fed from a single bump a rail.
 IR_DIR := $(BUILD_DIR)/ir
-POWER_LIB_FILES := $(filter-out %SEQ_SLVT%,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_[LR]VT_TT_nldm_2*.lib*)) \
-  $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeregfile_32x46.lib
+POWER_LIB_FILES = $(TYPICAL_LIB_FILES)
 # Each macro's active power comes from the limits, and the BIST grouping from the RTL.
 MACRO_POWER := $(shell sed -n 's/^macro_mw\.\([a-z0-9_]*\) *= *\([0-9.]*\).*/\1=\2/p' signoff/mxiq.limits.toml)
 NUM_GROUPS := $(shell sed -n 's/^ *localparam int NUM_GROUPS = \([0-9]*\);.*/\1/p' rtl/mxiq.sv)
@@ -272,7 +327,7 @@ SIGNOFF_CONFIG ?= signoff/mxiq.toml
 OWN_CHECKS := check-xprop check-xprop-fault check-scan check-scan-fault check-collar check-collar-fault \
   check-observation check-observation-fault check-floorplan check-floorplan-fault check-vt check-vt-fault \
   ir-groups ir-groups-fault clock-skew clock-skew-fault check-xprop-netlist eco-guard-fault eco-fault check-cells \
-  check-cells-fault
+  check-cells-fault check-spares check-spares-fault check-pins check-pins-fault
 
 signoff: gds picture-final bumps
 	@$(MAKE) --no-print-directory signoff-layout BUILD=$(BUILD) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
@@ -282,14 +337,19 @@ signoff: gds picture-final bumps
 check-xprop-netlist: $(call flow_prerequisites,gds)
 	@$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(FLOW_RESULTS)/6_final.v
 
-.PHONY: signoff-layout check-xprop-netlist
+.PHONY: signoff-layout own-checks check-xprop-netlist
 
 # Whole sign-off of the layout in BUILD and the project's own checks, with nothing built
 signoff-layout:
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	status=0; \
 	  signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD_DIR)/signoff.log || status=1; \
-	  passed=0; listed=0; failed=0; \
+	  $(MAKE) --no-print-directory own-checks BUILD=$(BUILD) || status=1; \
+	  [ $$status -eq 0 ]
+
+# Every check of our own, each with its planted fault, on the layout in BUILD, with nothing built
+own-checks:
+	@passed=0; listed=0; failed=0; \
 	  for check in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check BUILD=$(BUILD) CHECKS_DIR=$(BUILD)/checks SKEW_DIR=$(BUILD)/skew \
 	      CELLS_DIR=$(BUILD)/cells CHECKS_LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def > $(BUILD_DIR)/$$check.log 2>&1; then \
@@ -299,7 +359,7 @@ signoff-layout:
 	    else failed=$$((failed + 1)); echo "FAIL $$check ($(BUILD_DIR)/$$check.log)"; fi; \
 	  done; \
 	  echo "own checks: $$passed passed, $$listed open and listed, $$failed failed"; \
-	  [ $$status -eq 0 ] && [ $$failed -eq 0 ]
+	  [ $$failed -eq 0 ]
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -62,19 +62,21 @@ repair-causes:
 	  { tail -5 $(CELLS_DIR)/logs/repair_causes.log; exit 1; }
 	@cat $(CELLS_DIR)/repair_causes.rpt
 
-# Targets for the cells that layout adds, on the breakdown of the build, and the same check on the breakdown of
-# release 1.1's layout, which it must fail
-CELLS_ADDED_TARGET := 20000
+# Target for the hold buffers on scan links, on the breakdown of the build, and the same check on the breakdown of
+# release 1.1's layout (4,105 such buffers), which it must fail on that bar. The cells added in layout are reported
+# by step, with no bar: release 1.2's cap of 20,000 was its recovery target, and the speed grade's area goal is
+# the utilization.
 SCAN_HOLD_TARGET := 1000
 .PHONY: check-cells check-cells-fault
 check-cells: cell-breakdown
-	@python3 scripts/check_cells.py --added $(CELLS_ADDED_TARGET) --scan-hold $(SCAN_HOLD_TARGET) $(CELLS_DIR)/cell_breakdown.rpt
+	@python3 scripts/check_cells.py --scan-hold $(SCAN_HOLD_TARGET) $(CELLS_DIR)/cell_breakdown.rpt
 
 check-cells-fault:
-	@if python3 scripts/check_cells.py --added $(CELLS_ADDED_TARGET) --scan-hold $(SCAN_HOLD_TARGET) \
+	@mkdir -p $(CELLS_DIR)
+	@if python3 scripts/check_cells.py --scan-hold $(SCAN_HOLD_TARGET) \
 	  tests/faults/cell_breakdown_release_1.1.rpt > $(CELLS_DIR)/fault.log 2>&1; then \
 	  echo "check-cells-fault: the check passed the layout of release 1.1"; exit 1; fi
 	@cat $(CELLS_DIR)/fault.log
-	@grep -q "cells over the target" $(CELLS_DIR)/fault.log && grep -q "scan hold buffers over the target" $(CELLS_DIR)/fault.log || \
+	@grep -q "scan hold buffers over the target" $(CELLS_DIR)/fault.log || \
 	  { echo "check-cells-fault: the check failed for another reason ($(CELLS_DIR)/fault.log)"; exit 1; }
-	@echo "check-cells-fault: the check failed on the layout of release 1.1, as it must"
+	@echo "check-cells-fault: the check failed on the scan hold buffers of release 1.1's layout, as it must"

@@ -6,9 +6,7 @@ CHECKS_DIR := build/checks
 CHECKS_THREADS := 4
 CHECKS_PLATFORM = $(FLOW_HOME)/platforms/asap7
 CHECKS_TECH_LEF = $(CHECKS_PLATFORM)/lef/asap7_tech_1x_201209.lef
-CHECKS_CELL_LEFS = $(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-  $(CHECKS_PLATFORM)/lef/fakeram7_64x256.lef $(CHECKS_PLATFORM)/lef/fakeregfile_32x46.lef
+CHECKS_CELL_LEFS = $(CELL_LEFS)
 CHECKS_LEF_ENV = TECH_LEF=$(CHECKS_TECH_LEF) CELL_LEFS="$(CHECKS_CELL_LEFS)"
 
 # Layout under check, copied first because the flow may write it again meanwhile
@@ -27,9 +25,7 @@ checks-layout:
 # Cell models for netlist simulation
 # Functions come from the slow corner's Liberty files. The clock gate has a state table there, which gives no
 # model, so it is written by hand beside the tap cell.
-CHECKS_CELL_LIBS = $(foreach vt,LVT RVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-  AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,\
-  $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)))
+CHECKS_CELL_LIBS = $(call vt_cell_libs,$(CELL_VTS),SS)
 CHECKS_CELLS := $(CHECKS_DIR)/cells/kit_cells.v
 CHECKS_NETLIST_MODELS = $(CHECKS_CELLS) scripts/scan_shift/kit_cells_extra.v models/fakeram7_64x256.sv \
   models/fakeregfile_32x46.sv

@@ -15,7 +15,7 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 CI_THREADS := 4
 CI_FUNCTION_JOBS := 4
 CI_EARLY_JOBS := 7
-CI_FLOW_VARS := BUILD=$(CI_DIR)/flow THREADS=$(CI_THREADS) NUM_CORES=$(CI_THREADS)
+CI_FLOW_VARS := BUILD=$(CI_DIR)/flow THREADS=$(CI_THREADS) NUM_CORES=$(CI_THREADS) VT_STAGE=3_place
 
 # Steps in the order of the report
 # Every step after check-place reads the flow's results, so none of them runs once the flow has failed.

@@ -1,6 +1,6 @@
 # Release call: the layout built from an empty build folder, its whole sign-off with the release bars and every
-# own check, then its hand-off package, compared with the last release's, the structure reports and the pictures,
-# all from the build of this one call.
+# own check, then its hand-off package, compared with the last release's and its abstract's pins with release 1.2's,
+# the structure reports and the pictures, all from the build of this one call.
 
 RELEASE_RUN ?= unnamed
 # Manifest of the release that the package is compared with
@@ -19,6 +19,7 @@ release:
 	@$(MAKE) --no-print-directory handoff handoff-check-fault handoff-sdc-fault BUILD=$(BUILD) HANDOFF_RUN=$(RELEASE_RUN)
 	@python3 scripts/manifest_compare.py $(RELEASE_EARLIER_MANIFEST) $(BUILD)/handoff/manifest.txt \
 	  --output $(BUILD)/handoff_compare.txt
+	@python3 scripts/pin_table.py compare $(PIN_REFERENCE) $(BUILD)/handoff/mxiq.lef | tee $(BUILD)/handoff_pins.txt
 	@$(MAKE) --no-print-directory clock-structure cell-breakdown BUILD=$(BUILD) CLOCK_DIR=$(BUILD)/clock \
 	  CELLS_DIR=$(BUILD)/cells
 	@$(MAKE) --no-print-directory picture-doc picture-units picture-channel BUILD=$(BUILD) RUN=$(RELEASE_RUN)

@@ -17,8 +17,10 @@ export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
 export NUM_CORES = 8
 
 # Libraries
-# LVT first, so flops and clock buffers are LVT; RVT for the kit cells that the RTL instantiates. No SLVT.
-export ASAP7_USE_VT = LVT RVT
+# The thresholds come from the project's one list (thresholds.mk): LVT first, so flops, clock buffers and tie, tap
+# and fill cells are LVT; RVT for the kit cells that the RTL instantiates; SLVT for setup repair alone.
+include $(PROJECT_DIR)/thresholds.mk
+export ASAP7_USE_VT = $(CELL_VTS)
 export CORNER = WC
 export ADDITIONAL_LEFS = $(MACRO_LEF_DIR)/fakeram7_64x256.lef $(MACRO_LEF_DIR)/fakeregfile_32x46.lef
 export ADDITIONAL_LIBS = $(MACRO_LIB_DIR)/fakeram7_64x256.lib $(MACRO_LIB_DIR)/fakeregfile_32x46.lib
@@ -31,7 +33,11 @@ export GDS_ALLOW_EMPTY = fake.*
 # The clock gates may be sized, but not to the twice as large DC cells. Synthesis puts in the smallest gate, which
 # drives its dozen flops only through buffers, and with every gate barred from sizing the tree builder hung 2,037 of
 # its 2,743 buffers behind the 1,436 gates (run r14).
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*DC_ASAP7* DFFHQx4*
+# SLVT is barred too, and only the setup repairs after placement, after the tree and after routing free it
+# (flow/setup_vts.tcl), so that design repair, hold repair and the tree never take it.
+export BASE_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*DC_ASAP7* DFFHQx4*
+export SETUP_ONLY_DONT_USE = $(foreach tag,$(SETUP_ONLY_VT_TAGS),*_ASAP7_75t_$(tag))
+override export DONT_USE_CELLS = $(BASE_DONT_USE_CELLS) $(SETUP_ONLY_DONT_USE)
 
 # Floorplan
 export OUTLINE_UTILIZATION = 48

@@ -8,12 +8,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cell grid
 # The drop is set by two spans of thin metal: the M1 and M2 rails out to the nearest M5 strap, and the M8 and M9
-# mesh out from each bump. M5 straps stand 5.4 um apart so that no rail carries current further than 2.7 um. M8
-# and M9 carry nothing but power, so they are filled with straps at the widest that the deck allows.
+# mesh out from each bump. M5 straps stand 2.7 um apart so that no rail carries current further than 1.35 um, and
+# their offset puts a strap within 1.2 um of each end of the rows that the collar channels cut, where a rail is
+# fed from one side only. At 1066 MHz, straps 5.4 um apart left 3.5% of drop (run r22); 3.6 um apart left 2.8%,
+# worst at a channel's row end 3.5 um from its last strap (run r23), and 2.7 um apart at this offset 2.1% in a trial
+# on that layout, for no more overflow at global route. M8 and M9 carry nothing but power, so they are filled with
+# straps at the widest that the deck allows.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 2.544
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0

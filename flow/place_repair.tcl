@@ -1,8 +1,9 @@
 # Setup repair on the placed design, with ideal clocks, before the tree
 
 source [file join [file dirname [info script]] port_buffers.tcl]
+source [file join [file dirname [info script]] setup_vts.tcl]
 estimate_parasitics -placement
-repair_timing_helper -setup
+with_setup_vts { repair_timing_helper -setup }
 
 # Setup repair folds some port buffers into the logic again (st_ready drove three gates after it), so the inputs are
 # buffered once more, and every input's buffer is kept from the repairs that follow.

@@ -132,10 +132,12 @@ if {$::env(SCAN_RESTITCH)} {
   repair_design
 }
 
-# Port budgets and repair
+# Port budgets and repair: setup first, with the setup-only thresholds, then hold without them
+source [file join [file dirname [info script]] setup_vts.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+with_setup_vts { repair_timing_helper -setup }
+repair_timing_helper -hold
 source [file join [file dirname [info script]] collar_fence.tcl]
 detailed_placement

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Cells that layout added, and hold buffers on the scan inputs, from make cell-breakdown, against our targets."""
+"""Cells that layout added, and hold buffers on the scan inputs, from make cell-breakdown: the hold buffers on scan
+shift paths against their target, and the cells added in layout reported beside it, with no bar of their own."""
 
 import argparse
 import re
@@ -9,7 +10,6 @@ import sys
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report", help="cell_breakdown.rpt of make cell-breakdown")
-    parser.add_argument("--added", type=int, default=20000, help="most cells added in layout")
     parser.add_argument("--scan-hold", type=int, default=1000, help="most hold buffers on scan shift paths")
     args = parser.parse_args()
 
@@ -23,12 +23,9 @@ def main():
         sys.exit(f"check_cells: {args.report} has no row of hold buffers on scan shift paths")
     cells, area = int(added.group(1)), float(added.group(2))
     scan_buffers = int(scan.group(1))
-    print(f"check_cells: {cells} cells ({area:.1f} um2) added in layout, target at most {args.added}")
+    print(f"check_cells: {cells} cells ({area:.1f} um2) added in layout, reported (no target)")
     print(f"check_cells: {scan_buffers} hold buffers on scan shift paths, target at most {args.scan_hold}")
     failed = False
-    if cells > args.added:
-        print(f"check_cells: {cells - args.added} cells over the target")
-        failed = True
     if scan_buffers > args.scan_hold:
         print(f"check_cells: {scan_buffers - args.scan_hold} scan hold buffers over the target")
         failed = True
