@@ -58,23 +58,41 @@ proc restitch_remove_dead {net} {
   odb::dbNet_destroy $net
 }
 
-# Pin that the last flop of a chain drives towards its scan output: the input of the first buffer or inverter on
-# the way, or the port itself where repair has taken the buffer out. The cells on the way stay, so the new last
-# flop reaches the port with the polarity that the old one had.
+# Number of pins that a net reaches: input pins of cells and ports
+proc restitch_net_loads {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  return $loads
+}
+
+# Pin that the last flop of a chain drives towards its scan output, and the inverters that lie between them beyond
+# that pin. The walk goes from the port through buffers, delay cells and inverters towards the flop. The pin is the
+# one nearest the flop whose path to the port reads nothing else: from the first net that other logic reads too,
+# the cells on the way serve the function as well, and they keep their inputs. Without that bound, a chain whose
+# last flop reached its port through the function's own inverters (run r24, scan_out[6] behind
+# u_core_regs.ack_data_q[4]) had those inverters moved onto the new last flop, and the APB read data with them.
 proc restitch_end_pin {chain last_flop} {
   set pin [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
   set net [$pin getNet]
+  set end_pin $pin
+  set shared 0
+  set inverters 0
   while 1 {
+    if {[restitch_net_loads $net] > 1} { set shared 1 }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       utl::error FLW 993 "scan_out\[$chain\] is not driven from the last flop of its chain"
     }
     set cell [$driver getInst]
-    if {[$cell getName] eq [$last_flop getName]} { return $pin }
+    if {[$cell getName] eq [$last_flop getName]} { return [list $end_pin $inverters] }
     if {![regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} {
       utl::error FLW 994 "[$cell getName] between the chain and scan_out\[$chain\] is no buffer, delay cell or inverter"
     }
+    if {$shared && [string match INV* [[$cell getMaster] getName]]} { incr inverters }
     set pin [$cell findITerm A]
+    if {!$shared} { set end_pin $pin }
     set net [$pin getNet]
   }
 }
@@ -104,11 +122,12 @@ for {set chain 0} {$chain < 16} {incr chain} {
 # New order and wiring
 set lengths {}
 set scan_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set scan_inverter [[ord::get_db] findMaster INVx1_ASAP7_75t_L]
 for {set chain 0} {$chain < 16} {incr chain} {
   set flops [lindex $chains $chain]
   set first_si [[lindex $flops 0] findITerm SI]
   set chain_in [$first_si getNet]
-  set end_pin [restitch_end_pin $chain [lindex $flops end]]
+  lassign [restitch_end_pin $chain [lindex $flops end]] end_pin end_inverters
 
   # The APB flops lead, as in the first stitch, and a chain must not end on a synchronizer's first stage.
   set keyed {}
@@ -148,6 +167,23 @@ for {set chain 0} {$chain < 16} {incr chain} {
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block "scan_chain${chain}_end_order"]
     $output connect $net
+  }
+  # The new last flop reaches the port with the polarity that the old one had: an inverter of its own stands in for
+  # an odd number of the function's inverters that the chain no longer passes.
+  if {$end_inverters % 2} {
+    set inverter [odb::dbInst_create $block $scan_inverter "scan_chain${chain}_end_inverter"]
+    if {[$end_pin getClassName] eq "dbITerm"} {
+      set location [[$end_pin getInst] getLocation]
+    } else {
+      set box [$end_pin getBBox]
+      set location [list [$box xMin] [$box yMin]]
+    }
+    $inverter setLocation {*}$location
+    $inverter setPlacementStatus PLACED
+    [$inverter findITerm A] connect $net
+    set net [odb::dbNet_create $block "scan_chain${chain}_end_inverted"]
+    [$inverter findITerm Y] connect $net
+    puts "Scan restitch: chain $chain ends through its own inverter, past [expr {$end_inverters}] of the function's"
   }
   $end_pin connect $net
 
