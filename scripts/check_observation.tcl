@@ -17,8 +17,10 @@ proc fail {message} {
   if {$failures <= 20} { puts "OBSERVATION FAIL: $message" }
 }
 
-# Loads of a net, followed through buffers
+# Loads of a net, followed through buffers and inverters
 # Each load is a list of its kind (scan_in, scan_out or other) and its name, with the flop for a scan input.
+# Setup repair may put a pair of inverters on a scan link in place of a buffer (run r25, behind
+# u_trf.g_bank[1].u_bank.u_lo.obs_q[7]); either passes the flop's value on to nothing but what it drives.
 proc loads {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -26,10 +28,10 @@ proc loads {net} {
     set inst [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
     set name "[$inst getName]/$pin"
-    if {[is_buffer $inst]} {
+    if {[is_buffer $inst] || [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]} {
       set output [$inst findITerm Y]
       if {[$output getNet] eq "NULL"} {
-        lappend found [list other "$name, a buffer with an open output"]
+        lappend found [list other "$name, a buffer or inverter with an open output"]
       } else {
         lappend found {*}[loads [$output getNet]]
       }

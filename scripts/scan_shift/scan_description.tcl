@@ -222,50 +222,119 @@ if {[dict size $resets] == 0} {
   fail "no reset port clears a cell without scan"
 }
 
-# Readers of a net through buffers and inverters, other than sequential cells
-proc logic_readers {net} {
+# Readers of a net through buffers and inverters, other than sequential cells: {cell pin inversions} for every
+# input pin that the net reaches
+proc logic_readers {net {inversions 0}} {
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[inversion_of $inst] ne ""} {
+    set extra [inversion_of $inst]
+    if {$extra ne ""} {
       set output [$inst findITerm Y]
-      if {[$output getNet] ne "NULL"} { lappend found {*}[logic_readers [$output getNet]] }
+      if {[$output getNet] ne "NULL"} {
+        lappend found {*}[logic_readers [$output getNet] [expr {($inversions + $extra) % 2}]]
+      }
     } elseif {![[$inst getMaster] isSequential]} {
-      lappend found $inst
+      lappend found [list $inst [[$iterm getMTerm] getName] $inversions]
     }
   }
   return $found
 }
 
-proc output_pin {inst} {
+proc output_iterm {inst} {
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} { return [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"] }
+    if {[$iterm isOutputSignal]} { return $iterm }
   }
+}
+
+proc output_pin {inst} {
+  set iterm [output_iterm $inst]
+  sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"
+}
+
+# Value of a cell's output function from Liberty, with the inputs given in a dict, or "" where the function can't
+# be read
+proc function_value {inst values} {
+  set iterm [output_iterm $inst]
+  set lib_pin [get_lib_pins -quiet "*/[master_of $inst]/[[$iterm getMTerm] getName]"]
+  if {[llength $lib_pin] == 0} { return "" }
+  if {[catch {[lindex $lib_pin 0] function} function] || $function eq ""} { return "" }
+  set expression [string map {* " && " & " && " + " || " | " || "} $function]
+  set expression [regsub -all {\m([A-Za-z_][A-Za-z0-9_]*)\M} $expression {[dict get $values \1]}]
+  if {[catch {expr [subst $expression] ? 1 : 0} value]} { return "" }
+  return $value
+}
+
+# True where the reader's output, under the constants that the mode and the held resets give its other inputs,
+# doesn't follow the synchronizer, for every value of the inputs that stay unknown: synthesis may fold the bypass
+# gate into a complex cell whose other inputs carry functional data, as in AO211 with its AND leg shut by test
+# mode. Pins lists {pin inversions} that the synchronizer reaches.
+proc follows_synchronizer {inst pins} {
+  set fixed {}
+  set free {}
+  set synchronized [lmap entry $pins { lindex $entry 0 }]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set name [[$iterm getMTerm] getName]
+    if {$name in $synchronized} continue
+    set value [sta::pin_sim_logic_value [sta::find_pin "[$inst getName]/$name"]]
+    if {$value in {0 1}} { dict set fixed $name $value } else { lappend free $name }
+  }
+  if {[llength $free] > 10} { return 1 }
+  for {set word 0} {$word < (1 << [llength $free])} {incr word} {
+    set values $fixed
+    foreach name $free bit [lrange [split [format %032b $word] ""] end-[expr {[llength $free] - 1}] end] {
+      if {$name ne ""} { dict set values $name $bit }
+    }
+    set outputs {}
+    foreach level {0 1} {
+      foreach entry $pins { dict set values [lindex $entry 0] [expr {$level ^ [lindex $entry 1]}] }
+      set output [function_value $inst $values]
+      if {$output eq ""} { return 1 }
+      lappend outputs $output
+    }
+    if {[lindex $outputs 0] != [lindex $outputs 1]} { return 1 }
+  }
+  return 0
 }
 
 # Reset bypass
 # With the reset ports held first asserted and then released in test mode, every reader of a synchronizer's
-# output must be constant, whatever the synchronizer holds: it follows the ports, or test mode shuts it, as the
-# AND gate of the functional leg where repair has split the bypass multiplexer into gates.
+# output must not follow it: its output is constant, as where it follows the ports or test mode shuts it, or else
+# it is the same for both values of the synchronizer whatever its other free inputs hold.
 set reader_values {}
+set reader_pins {}
 foreach level {0 1} {
   dict for {port setting} $resets {
     set_case_analysis [expr {$level ? 1 - [lindex $setting 0] : [lindex $setting 0]}] [get_ports $port]
   }
   foreach inst $plain {
-    foreach reader [logic_readers [[$inst findITerm QN] getNet]] {
+    foreach entry [logic_readers [[$inst findITerm QN] getNet]] {
+      lassign $entry reader pin inversions
       dict set reader_values [$reader getName] $level [sta::pin_sim_logic_value [output_pin $reader]]
+      if {$level == 0} { dict lappend reader_pins [$reader getName] [list $pin $inversions] }
+    }
+  }
+  foreach name [dict keys $reader_values] {
+    if {[dict get $reader_values $name $level] in {0 1}} continue
+    set reader [$block findInst $name]
+    if {![follows_synchronizer $reader [lsort -unique [dict get $reader_pins $name]]]} {
+      dict set reader_values $name $level independent
     }
   }
 }
+set independent 0
 dict for {reader values} $reader_values {
   set asserted [dict get $values 0]
   set released [dict get $values 1]
-  if {$asserted ni {0 1} || $released ni {0 1}} {
+  if {$asserted ni {0 1 independent} || $released ni {0 1 independent}} {
     fail "[string map {\\ ""} $reader] reads a reset synchronizer in test mode"
+  } elseif {"independent" in [list $asserted $released]} {
+    incr independent
   }
 }
+puts "Reset: [dict size $reader_values] readers of the reset synchronizers, $independent of them shut by their other inputs rather than constant"
 
 # Scan inputs on a net, found through buffers and inverters
 # Returns {kind pin inversions} for every SI pin and every scan output port that the net reaches.
