@@ -248,6 +248,36 @@ the manifests of the hand-off packages of releases 1.0, 1.1 and 1.2, and ``r13_h
      - not run
      - 92,565 at global route, 13,637.4 um2 of cells
      - 80,061
+   * - `r23 <r23_r25_grade_layout.rst>`_
+     - SLVT for setup repair only, M5 straps 3.6 um apart
+     - GDS (build folder not kept)
+     - +14.5
+     - 0
+     - not kept / +10.5
+     - not kept
+     - not run
+     - SLVT 1.53%, 13,556.8 um2 of cells
+     - 80,061
+   * - `r24 <r23_r25_grade_layout.rst>`_
+     - 9867060: M5 straps 2.7 um apart
+     - GDS and whole sign-off: FAIL on gatesim, equiv, rtl and crossings (the scan restitch)
+     - +8.7 (+17.7 sign-off)
+     - 0
+     - +9.3 (sign-off, worst of all)
+     - 191
+     - 0 router, 0 deck
+     - 92,649 placed, SLVT 3.47%, 13,653.3 um2
+     - 80,061
+   * - `r25 <r23_r25_grade_layout.rst>`_
+     - d464aa2: scan restitch bounded at the function's nets; checks of 1f3a226
+     - GDS; sign-off in parts (equiv, rtl, gatesim, crossings, slack, ir and others passed); own checks 25 of 25
+     - +3.2
+     - 0
+     - not read
+     - not read
+     - not run
+     - 92,258 placed, SLVT 3.00%
+     - 80,061
    * - r08x (in the r08 record)
      - bc44c57, 0f246b2 with ``SCAN_RESTITCH = 1``
      - GDS, scan chains stitched again after the tree
