@@ -52,8 +52,11 @@ r25: the restitch fixed (commit d464aa2, checks of 1f3a226)
   spare cells 1.07% of the other cells' area, every register within 29.7 um of a group.
 * Drop by ``make ir-groups`` (extracted): func 2.20% VDD and 2.39% VSS, groups 2.06% to 2.32%.
 * Sign-off with ``--only equiv,rtl,gatesim,crossings``: all four passed. With ``--only lock, size, structure,
-  placement, slack, electrical, corners, parasitics, power, ir, goals, routing, clocks``: every check that had
-  ended when this record was written passed (slack 63 of 63, ir, routing); the run was not waited for to its end.
+  placement, slack, electrical, corners, parasitics, power, ir, goals, routing, clocks``: lock, size, structure,
+  placement, power, parasitics, electrical, slack (63 of 63), corners, ir, routing and clocks passed. Setup
+  +4.4 ps at SS, hold +6.7 ps (worst of all modes and corners), power 181.7 mW at TT, cell area 13,609 um2, wire
+  1,612 mm. ``goals`` failed there only because the testbench's figures that three goals read come from the
+  ``bench`` check, which that call left out.
 * Own checks: ``make own-checks BUILD=build/r25``: 25 passed, 0 failed.
 
 Not run on r25: a whole sign-off in one call (over two hours in r24), so r25 is not signed
