@@ -9,7 +9,8 @@ set_case_analysis 0 [get_ports scan_en]
 
 # The collar muxes read only the copy of the collar select registered beside each macro row, so the case is
 # set on those registers. The kit flops drive QN, so 0 there means collar select 1.
-set collar_select [get_pins -of_objects [get_cells -hierarchical *active_q*] -filter "direction == output"]
+set collar_select [get_pins -of_objects [get_cells -hierarchical {*u_bank.active_q* *u_payload_*.active_q*}] \
+  -filter "direction == output"]
 set_case_analysis 0 $collar_select
 
 source [file join [file dirname [info script]] ports.sdc]

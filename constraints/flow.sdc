@@ -21,9 +21,3 @@ set_input_delay {*}$outside -min 0 [get_ports scan_en]
 # scan_en is constant in every mode that runs pclk, so that crossing is left untimed.
 set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
 
-# Core reset into the APB side
-# The synchronized core reset holds apb_pready low at once through the clear of the APB side's core reset
-# synchronizer. The layout's timer follows that clear arc and would count the port's 4 ns output delay against one
-# core period, so the path gets the core period inside the block. The sign-off timer does not trace clear arcs, so
-# the mode files leave this out.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_ports apb_pready] [expr {$clk_period + 4000}]

@@ -15,7 +15,8 @@ set_clock_groups -asynchronous -group clk -group pclk
 # Test logic off, collars passing the functional path
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-set collar_select [get_pins -of_objects [get_cells -hierarchical *active_q*] -filter "direction == output"]
+set collar_select [get_pins -of_objects [get_cells -hierarchical {*u_bank.active_q* *u_payload_*.active_q*}] \
+  -filter "direction == output"]
 set_case_analysis 1 $collar_select
 
 # Inputs get no driving cell and outputs no load, and there is no uncertainty or derate. The model writer would

@@ -3,8 +3,9 @@
 // raises a request that is held, with its fields, until the core side acknowledges it through a two-flop synchronizer.
 // A write to a read-only register ends with PSLVERR and changes nothing: ID and STATUS answer it here, FAIL and CYCLES
 // after the crossing, so that every access to them takes the same path.
-// A core reset sets a flag here asynchronously, and every core access that is open while the flag is up ends with
-// PSLVERR, so a reset of any length is seen and an acknowledge lost in it cannot hang the bus.
+// A core reset sets a flag here asynchronously, and every core access that is open while its synchronized copy is up
+// ends with PSLVERR, so a reset of any length is seen and an acknowledge lost in it cannot hang the bus. The same
+// reset clears the request at once, so a request raised before the flag was seen never reaches the core side.
 
 module mxiq_apb #(
   parameter int NUM_BANKS = 8
@@ -97,8 +98,8 @@ module mxiq_apb #(
   logic [31:0] byte_mask;
 
   // Core reset flag
-  // The reset synchronizer's flops are set asynchronously by the core reset and released two pclk edges after it
-  // ends. Its output holds pready back at once, and the synchronized copy drives every decision below.
+  // The reset synchronizer's flops are cleared asynchronously by the core reset and released two pclk edges after
+  // it ends. The raw flag only clears the request register, and the synchronized copy drives every decision below.
   /* verilator lint_off PINCONNECTEMPTY */
   mxiq_reset_sync u_core_rst_sync (
     .clk       (clk),
@@ -197,7 +198,7 @@ module mxiq_apb #(
   // Completion
   // A core access already answered without error is held back while the core reset flag is up, until the state
   // machine has turned it into an error.
-  assign hold_core = core_access_q & ~error_q & (~core_up_raw | core_down);
+  assign hold_core = core_access_q & ~error_q & core_down;
   assign transfer = psel & penable & ready_q & ~hold_core;
 
   // Access state machine
@@ -208,7 +209,6 @@ module mxiq_apb #(
       error_q <= 1'b0;
       rdata_q <= 32'd0;
       core_access_q <= 1'b0;
-      req_q <= 1'b0;
       sel_q <= SEL_CTRL;
       write_q <= 1'b0;
       start_q <= 1'b0;
@@ -237,7 +237,6 @@ module mxiq_apb #(
             rdata_q <= 32'd0;
             state_q <= RESPOND;
           end else if (!ack_sync) begin
-            req_q <= 1'b1;
             sel_q <= core_sel;
             write_q <= pwrite;
             start_q <= start_write;
@@ -247,13 +246,11 @@ module mxiq_apb #(
 
         WAIT_ACK: begin
           if (core_down) begin
-            req_q <= 1'b0;
             ready_q <= 1'b1;
             error_q <= 1'b1;
             rdata_q <= 32'd0;
             state_q <= RESPOND;
           end else if (ack_sync) begin
-            req_q <= 1'b0;
             ready_q <= 1'b1;
             error_q <= write_q && sel_q != SEL_CTRL;
             rdata_q <= write_q ? 32'd0 : ack_data;
@@ -275,6 +272,22 @@ module mxiq_apb #(
           end
         end
       endcase
+    end
+  end
+
+  // Request to the core side
+  // The core reset flag clears the request at once and holds it clear until two pclk edges after the reset ends.
+  // By then the state machine has seen the synchronized flag and ends the access with an error, so a request that
+  // was raised before the reset was seen is never presented to the core side.
+  always_ff @(posedge clk or negedge core_up_raw) begin
+    if (!core_up_raw) begin
+      req_q <= 1'b0;
+    end else if (rst) begin
+      req_q <= 1'b0;
+    end else if (state_q == ISSUE) begin
+      req_q <= ~core_down & ~ack_sync;
+    end else if (state_q == WAIT_ACK && (core_down || ack_sync)) begin
+      req_q <= 1'b0;
     end
   end
 

@@ -2,6 +2,7 @@
 // A request from the APB side is taken once, when its synchronized copy is high and has been seen low since the last
 // one, and is answered by an acknowledge that stays high, with its data, until the request falls. After a reset the
 // request is ignored until it has been seen low, so a request left over from before the reset is never repeated.
+// The answer data is held through a reset, so an answer that the APB side takes as the reset begins is intact.
 
 module mxiq_core_regs #(
   parameter int NUM_BANKS = 8,
@@ -63,7 +64,6 @@ module mxiq_core_regs #(
     if (rst) begin
       armed_q <= 1'b0;
       ack_q <= 1'b0;
-      ack_data_q <= 32'd0;
       start_q <= 1'b0;
     end else begin
       start_q <= start_now;
@@ -73,8 +73,14 @@ module mxiq_core_regs #(
       end else if (accept) begin
         armed_q <= 1'b0;
         ack_q <= 1'b1;
-        ack_data_q <= req_write ? {31'd0, start_now} : read_value;
       end
+    end
+  end
+
+  // Answer data
+  always_ff @(posedge clk) begin
+    if (accept && !rst) begin
+      ack_data_q <= req_write ? {31'd0, start_now} : read_value;
     end
   end
 

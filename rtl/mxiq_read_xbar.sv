@@ -17,10 +17,12 @@ module mxiq_read_xbar #(
   output logic [511:0]                data
 );
 
-  localparam int NUM_PAIRS = NUM_BANKS / 2;
+  // At an odd bank count the last pair holds one bank
+  localparam int NUM_PAIRS = (NUM_BANKS + 1) / 2;
+  localparam int FULL_PAIRS = NUM_BANKS / 2;
 
   logic                        read_q;
-  logic [NUM_PAIRS-1:0]        odd_q;
+  logic [FULL_PAIRS-1:0]       odd_q;
   logic [NUM_PAIRS-1:0]        pair_q;
   logic [NUM_PAIRS-1:0][511:0] pair_data;
   logic [511:0]                row;
@@ -40,14 +42,18 @@ module mxiq_read_xbar #(
   end
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < NUM_PAIRS; p++) begin
+    for (int p = 0; p < FULL_PAIRS; p++) begin
       odd_q[p] <= grant_bank[0];
     end
   end
 
   // Level 1, beside each macro pair
   for (genvar p = 0; p < NUM_PAIRS; p++) begin : g_pair
-    assign pair_data[p] = odd_q[p] ? bank_rdata[2 * p + 1] : bank_rdata[2 * p];
+    if (p < FULL_PAIRS) begin : g_two
+      assign pair_data[p] = odd_q[p] ? bank_rdata[2 * p + 1] : bank_rdata[2 * p];
+    end else begin : g_one
+      assign pair_data[p] = bank_rdata[2 * p];
+    end
   end
 
   // Level 2, in the port's band

@@ -120,6 +120,7 @@ module mxiq_rename #(
   logic [IW:0]                        restore_start;
   logic [IW:0]                        restore_alloc_count;
   logic [IW:0]                        alloc_count;
+  logic [IW:0]                        squash_difference;
   logic [PTW:0]                       squash_count;
 
   // BIST holds the functional logic in reset
@@ -354,7 +355,9 @@ module mxiq_rename #(
     end
   end
 
-  assign squash_count = restore ? (PTW+1)'(alloc_count - restore_alloc_count) : '0;
+  // The difference is taken at the counter's own width, because it wraps there, and only then widened
+  assign squash_difference = alloc_count - restore_alloc_count;
+  assign squash_count = restore ? (PTW+1)'(squash_difference) : '0;
 
   // Map table
   // Architectural tile a starts in bank a mod NUM_BANKS, so a steady kernel begins spread over the banks.

@@ -10,7 +10,7 @@ module mxiq_reset_sync (
   logic stage1_n;
   logic stage2_n;
 
-  // These two are the only flops with an asynchronous clear in the block
+  // Asynchronous clear, so that assertion needs no clock
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
       stage1_n <= 1'b0;

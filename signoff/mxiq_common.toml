@@ -79,14 +79,15 @@ reason = "core reset synchronizer, and its copy on the APB clock that tells the 
 [[crossing]]
 scheme = "reset"
 from = ["u_rst_core.stage2_n"]
+to = ["u_apb.u_core_rst_sync.stage1_n", "u_apb.u_core_rst_sync.stage2_n"]
 modes = ["func", "bist"]
-reason = "the synchronized core reset"
+reason = "the synchronized core reset sets the APB side's core reset flag, a reset synchronizer on pclk"
 
 [[crossing]]
 scheme = "other"
 from = ["presetn", "rst_n"]
 modes = ["func", "bist"]
-reason = "assertion reaches the synchronous resets and the output gates through each synchronizer's asynchronous clear; a reset is held for at least two cycles, so every register settles to its reset value before the synchronous release"
+reason = "assertion reaches the synchronous resets and the output gates through each synchronizer's asynchronous clear, and on pclk only the clear of the request to the core side and the first flop of the core reset flag's synchronizer; a reset is held for at least two cycles, so every register settles to its reset value before the synchronous release"
 
 # Port budgets that the specification leaves to the project: the scan data ports in every mode, and the
 # functional ports in the shift mode, which keep their functional budgets against the 10 ns shift clock. The
