@@ -9,7 +9,6 @@ include clock.mk
 include pictures.mk
 include cells.mk
 include release.mk
-include eco.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -318,15 +317,14 @@ ir-groups-fault: $(call flow_prerequisites,gds bumps)
 
 # Sign-off
 # make signoff builds the layout to GDS, runs the whole sign-off and then every check of our own with its planted
-# fault. The four-state reset check also runs on the routed netlist, and the ECO scripts are shown to refuse what
-# they must on this layout.
+# fault. The four-state reset check also runs on the routed netlist.
 SIGNOFF_OUT ?= $(BUILD)/signoff/mxiq
 # A whole run records its main figures in runs/signoff.csv, which later runs are held to
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_CONFIG ?= signoff/mxiq.toml
 OWN_CHECKS := check-xprop check-xprop-fault check-scan check-scan-fault check-collar check-collar-fault \
   check-observation check-observation-fault check-floorplan check-floorplan-fault check-vt check-vt-fault \
-  ir-groups ir-groups-fault clock-skew clock-skew-fault check-xprop-netlist eco-guard-fault eco-fault check-cells \
+  ir-groups ir-groups-fault clock-skew clock-skew-fault check-xprop-netlist check-cells \
   check-cells-fault check-spares check-spares-fault check-pins check-pins-fault
 
 signoff: gds picture-final bumps

@@ -1,4 +1,5 @@
 # Metal-only ECO with the spare cells on a routed layout, and the checks of the ECO scripts
+# It is not part of the build at this commit: the ECO of release 1.1 runs with the Makefile of commit 98cbe0c.
 
 # The routed build that is changed, by default the build itself, which the planted change lists read. A change
 # list must be named (ECO_LIST), and BUILD then names the ECO build. The changed layout is laid out in the ECO build as a flow
