@@ -158,9 +158,9 @@ layout of release 1.2 (run r21) they hold 16,048 flops, the 152 spare flops amon
 every chain inverts the data between input and output, as on the layout of releases 1.0 and 1.1; the order of the
 flops on each chain is new, so patterns made for an earlier release do not apply.
 
-Every scan flop is on a chain, the 136 collar observation flops and the 88 APB flops included. The six flops left off
-are the two stages of each of the three reset synchronizers, which have an asynchronous clear and no scan twin in the
-kit. The macros are not on the chains either. Their inputs are observed through the collar observation flops, their
+Every scan flop is on a chain, the 136 collar observation flops and the 88 APB flops included. The seven flops left off
+are the two stages of each of the three reset synchronizers and the APB side's request to the core side, which have
+an asynchronous clear and no scan twin in the kit. The macros are not on the chains either. Their inputs are observed through the collar observation flops, their
 outputs should be taken as unknown in capture, and BIST tests the macros themselves (Memory BIST, below).
 
 =======================  ============  ============  ===========================================================
@@ -298,9 +298,9 @@ error. The hand-off's BIST description of release 1.2 is byte for byte that of r
 #. Read ``STATUS`` again. The run passed when it shows done 1, pass 1 and aborted 0, and ``FAIL`` is 0. The flags
    cross on separate synchronizers, so only this later read is sure to show pass settled.
 
-While the run lasts every handshake on ``clk`` is closed, for exactly the ``CYCLES`` count, and the APB port stays in
-use. The macros are tested in three groups so that one group's static drop stays within 3% (``make ir-groups``, under
-Power above):
+While the run lasts every handshake on ``clk`` is closed, and the APB port stays in use. The BIST description (Running
+a test) gives the order in which the readies reopen. The macros are tested in three groups so that one group's static
+drop stays within 3% (``make ir-groups``, under Power above):
 
 .. begin scripts/bist_map.py groups
 

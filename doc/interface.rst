@@ -104,8 +104,10 @@ pipeline, and an illegal instruction when it reaches the head of the queue. Comp
 in any order.
 
 An instruction is committed on ``rob_cmt_*`` in dispatch order, only after it has completed and all the branches of its
-mask have resolved. ``rob_cmt_idx`` must equal the ROB index of the oldest uncommitted instruction. ``rob_cmt_ready`` is
-high whenever the core domain is out of reset and no BIST run is active.
+mask have resolved. The commit may be transferred in the same cycle as the correct resolution of the last tag of its
+mask. ``rob_cmt_idx`` must equal the ROB index of the oldest uncommitted instruction. ``rob_cmt_ready`` is high
+whenever the core side is out of reset and no BIST run is in progress, except in the first cycle after the core side
+leaves reset or a run ends (Resets).
 
 ``disp_ready`` is low while the queue (32 entries) or the rename log (32 instructions dispatched and not committed) is
 full, or while ``NUM_BANKS + 1`` physical tiles or fewer would stay free once the instruction in the rename stage
@@ -123,8 +125,8 @@ Branches
 --------
 
 A branch resolution is taken when ``br_valid`` and ``br_ready`` are high. ``br_ready`` is high whenever the core
-domain is out of reset and no BIST run is active. In the following, cycle *n* is the cycle of the resolution's
-transfer.
+side is out of reset and no BIST run is in progress (Resets). In the following, cycle *n* is the cycle of the
+resolution's transfer.
 
 * A correct resolution of tag ``t`` removes ``t`` from the mask of every instruction in the block.
 * A mispredict of tag ``t`` squashes every instruction whose mask holds ``t``, wherever it is in the block, and
@@ -144,7 +146,10 @@ Port             Outcome for a squashed instruction
 ``ld_*``         Rows of a squashed load accepted up to and including cycle *n* are dropped. From cycle
                  *n* + 1 no row is accepted for it.
 ``st_*``         A squashed store reads no row from cycle *n* + 1. Rows already read are still sent, in
-                 order, and may be fewer than 16. The memory pipeline drops them by ``st_rob``.
+                 order, and may be fewer than 16. The memory pipeline drops them by ``st_rob``. The core
+                 gives the ROB index of a squashed store to a new store only after ``st_valid`` has been
+                 low in a cycle after cycle *n* + 2. Rows read by cycle *n* are all in the store port's
+                 buffer from cycle *n* + 3, and ``st_valid`` is low only when that buffer is empty.
 ``rob_cpl_*``    No completion of a squashed instruction is shown from cycle *n* + 1. A completion that
                  shows in cycle *n* and is not taken then is withdrawn in cycle *n* + 1. This is the only
                  output valid that may fall without a transfer.
@@ -166,6 +171,8 @@ The core keeps these rules, and the testbench checks them:
   the cycle after its resolution. The block takes load rows only while the load engine holds a load that needs them,
   so rows may be presented before their load reaches the engine.
 * The memory pipeline takes all 16 rows of a store without waiting for the store to commit.
+* The matrix unit and the memory pipeline drop the rows of instructions that a core reset or a BIST run drops, and
+  present none of them after it.
 * The ROB commits only completed instructions whose branches have all resolved.
 
 Requests that meet
@@ -194,28 +201,44 @@ Squash in the cycle a row 0 is read                 The read was before cycle *n
 Resets
 ------
 
-Each domain has its own reset, asserted asynchronously and released through a two-flop synchronizer.
+Each domain has its own reset, asserted asynchronously and released through a two-flop synchronizer. The core side
+leaves reset two or three ``clk`` edges after ``rst_n`` is released.
 
 ================================  =========================================================================================
 Event                             Outcome
 ================================  =========================================================================================
 ``rst_n`` asserted                From that moment, before any clock edge, ``disp_ready``, ``br_ready``,
                                   ``rob_cmt_ready``, ``rob_cpl_valid``, ``mu_op_valid``, ``mu_res_ready``,
-                                  ``ld_ready`` and ``st_valid`` are low. All instructions are dropped, the map
-                                  returns to its reset state, every physical tile not in the reset map is free,
-                                  and tile contents become undefined. A BIST run in progress is aborted.
-``rst_n`` released                The core side leaves reset two or three ``clk`` edges later. A handshake
-                                  presented in the first cycle after the release waits until the port's ready rises,
-                                  then completes normally.
+                                  ``ld_ready`` and ``st_valid`` are low. All instructions are dropped, together with
+                                  their rows in the matrix unit and the memory pipeline (Branches, rules that the core
+                                  keeps). The map returns to its reset state, every physical tile not in the reset map
+                                  is free, and tile contents become undefined. A BIST run in progress is aborted.
+``rst_n`` released                ``br_ready`` reopens first, when the core side leaves reset (after the ``CYCLES``
+                                  count at the end of a BIST run), and ``disp_ready``, ``rob_cmt_ready`` and
+                                  ``mu_res_ready`` follow one cycle later. A handshake presented in the first cycle
+                                  after the release waits until the port's ready rises, then completes normally. A
+                                  core access started in the first ``pclk`` cycle after the release ends with an
+                                  error, because ``STATUS`` bit 4 is 1 in its access phase.
 ``presetn`` asserted              ``apb_pready`` and ``apb_pslverr`` are low at once. APB-side registers reset. The
                                   core side, tile traffic and a running BIST are not affected. A write to ``CTRL``
                                   cut short by the reset may or may not start a run.
 ``presetn`` released              An access started in the first cycle after the release is held with ``apb_pready``
                                   low until the APB side leaves reset, then completes normally.
-Core reset during an APB access   An access that needs the core side (below) and is open while the core domain is in
-                                  reset, or when it enters reset, ends with ``apb_pslverr`` 1, however short the
-                                  reset. A BIST run cut short reads back as aborted.
+Core reset during an APB access   A core access (``CTRL``, ``FAIL`` or ``CYCLES``) in which ``STATUS`` bit 4 is 1 in
+                                  at least one cycle of its access phase ends with ``apb_pslverr`` 1 and read data 0,
+                                  at the latest in the cycle after the first such cycle. Any other core access ends as
+                                  with the core domain up. A BIST run cut short reads back as aborted.
 ================================  =========================================================================================
+
+``STATUS`` bit 4 is how the APB side sees a core reset. It rises at the second ``pclk`` edge after ``rst_n`` asserts
+(the third when its synchronizer resolves late), however short the reset, and falls four or five ``pclk`` edges after
+the core side leaves reset. An access that the core side answered before its reset may therefore still complete
+normally, with its data, in the cycles before bit 4 rises. Every access ends, and none hangs the bus.
+``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` change only on rising edges of ``pclk`` (or with ``presetn``).
+After a core reset the core side takes no start that was written before or during it, and no run is left running.
+
+Give ``clk`` at least one rising edge with ``rst_n`` asserted before ``presetn`` is released. Otherwise ``STATUS``
+bit 3 may read 1 until the next start.
 
 APB registers
 -------------
@@ -232,14 +255,16 @@ Address  Register     Side   Type  Fields
 0x004    ``SCRATCH``  APB    RW    31:0 free for software, reset 0
 0x008    ``STATUS``   APB    RO    0 busy, 1 done, 2 pass, 3 aborted, 4 core domain in reset
 0x00C    ``CTRL``     core   WO    0 start: writing 1 starts a BIST run; reads return 0
-0x010    ``FAIL``     core   RO    17:0 failing macros of the last run (below)
+0x010    ``FAIL``     core   RO    (2 x ``NUM_BANKS`` + 1):0 failing macros, 17:0 at 8 banks (below)
 0x014    ``CYCLES``   core   RO    15:0 ``clk`` cycles of the last run, from start to done
 =======  ===========  =====  ====  =====================================================================
 
-``STATUS`` bits 0 to 2 follow the core side's busy, done and pass flags through synchronizers. Bit 3 is set when the
-core domain is reset while a run is busy or being started, and is cleared by the next start and by the APB reset. Bit
-4 is set while the core domain is in reset and until the APB side has seen it leave reset. A start while busy is
-ignored. ``FAIL`` and ``CYCLES`` are valid when done is 1.
+``STATUS`` bits 0 to 2 follow the core side's busy, done and pass flags through synchronizers, and read 0 while bit 4
+is 1. Bit 3 is set when the core domain is reset while a run is busy or being started, and is cleared by the next
+start and by the APB reset. Bit 3 is also set by a start written while the core domain is in reset, and may be set by
+a core reset that begins within one ``pclk`` cycle after a run ends. Bit 4 shows a core reset as the APB side sees it
+(Resets). A start while busy is ignored. ``FAIL`` and ``CYCLES`` hold the results of the last run from its end until
+the next start or core reset. During a run ``FAIL`` reads 0 and ``CYCLES`` the cycles so far.
 
 The ``FAIL`` bits are: bit ``2b`` the low macro of bank ``b``, bit ``2b + 1`` its high macro, bit ``2 x NUM_BANKS``
 the low payload macro, and the next bit the high payload macro. Bits above are 0.
@@ -248,24 +273,23 @@ Writes to read-only registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A write to ``ID``, ``STATUS``, ``FAIL`` or ``CYCLES``, whatever ``apb_pstrb`` holds, ends with ``apb_pslverr`` 1 and
-``apb_prdata`` 0, and changes nothing: the register reads back as before, and ``FAIL`` and ``CYCLES`` keep the
-results of the last run, also when the write comes during a run. ``ID`` and ``STATUS`` answer on the APB side.
-``FAIL`` and ``CYCLES`` answer after the crossing, so such a write takes exactly the cycles of a read of them, and a
-core reset ends it with an error as it ends every core access. Wait states count ``pclk`` cycles of the access phase
-with ``apb_pready`` low.
+``apb_prdata`` 0 and has no effect. ``ID`` and ``STATUS`` read back as before, and a write changes neither ``FAIL``
+nor ``CYCLES``. ``ID`` and ``STATUS`` answer on the APB side. ``FAIL`` and ``CYCLES`` answer after the crossing, so
+such a write takes exactly the cycles of a read of them, also around a core reset (Resets). Wait states count
+``pclk`` cycles of the access phase with ``apb_pready`` low.
 
 =========================================  ================  ==========================================================
 Write                                      ``apb_pslverr``   Wait states
 =========================================  ================  ==========================================================
 ``ID`` or ``STATUS``                       1                 0
-``FAIL`` or ``CYCLES``, core domain up     1                 4, as a read, when no earlier core access is still
-                                                             being acknowledged
-``FAIL`` or ``CYCLES``, core domain in     1                 as any core access during a core reset (Resets)
-reset or entering reset
+``FAIL`` or ``CYCLES``, ``STATUS`` bit 4   1                 4, as a read, when no earlier core access is still
+at 0 throughout                                              being acknowledged
+``FAIL`` or ``CYCLES``, ``STATUS`` bit 4   1                 ends at the latest in the cycle after the first cycle
+at 1 in a cycle of the access phase                          with bit 4 at 1 (Resets)
 Any of the four, started in the first      1                 held until the APB side leaves reset, then as above
 cycle after ``presetn`` is released
-``FAIL`` or ``CYCLES``, started in the     1                 as a core access during a reset while ``STATUS`` bit 4
-first cycle after ``rst_n`` is released                      is still 1, else as with the core domain up
+``FAIL`` or ``CYCLES``, started in the     1                 as with bit 4 at 1, which it is in the access phase
+first cycle after ``rst_n`` is released
 =========================================  ================  ==========================================================
 
 Release 1.0 ignored these writes without error, with the same wait states, and its ``ID`` read revision 0x01.
@@ -281,6 +305,7 @@ A BIST run tests every macro with March C- (ascending write 0; ascending read 0 
 0; descending read 0 and write 1; descending read 1 and write 0; read 0), with every bit of a word written alike,
 in groups of macros that the specification lists. It must be started only while the block is idle: every instruction
 dispatched has been committed, and no load or result row is pending. While it runs, the functional logic is held in
-its reset state, so every input ready and output valid is low, and the tile and payload contents are overwritten. A
-start at another time still runs, and the instructions in flight are dropped as by a core reset. A run ends with done 1, pass 1 when no macro failed, ``FAIL`` and ``CYCLES``. With ``NUM_BANKS`` at 8 a run
-takes under 5,000 cycles.
+its reset state, so every input ready and output valid is low, and the tile and payload contents are overwritten. The
+readies reopen after the run in the order given under Resets. A start at another time still runs, and the
+instructions in flight are dropped as by a core reset. A run ends with done 1, pass 1 when no macro failed, ``FAIL``
+and ``CYCLES``. With ``NUM_BANKS`` at 8 a run takes under 5,000 cycles.

@@ -111,7 +111,8 @@ set.
 A new destination takes the lowest free tile of a bank chosen as follows. The candidates are the banks with a free
 tile. The preferred banks are the candidates that hold neither of the instruction's source tiles nor any tile (source
 or destination) of the instruction renamed just before it. The allocator picks the first preferred bank at or after a
-rotation pointer, or the first candidate if no bank is preferred, and then moves the pointer one past the chosen bank.
+rotation pointer, or the first candidate at or after the pointer if no bank is preferred, wrapping to bank 0 in both
+searches, and then moves the pointer one past the chosen bank.
 The previous instruction's banks are kept in a register that only a reset clears.
 
 Dispatch also keeps a reserve: ``disp_ready`` is low while ``NUM_BANKS + 1`` tiles or fewer would be free after the
@@ -132,8 +133,8 @@ waiting operation, so back-to-back operations on a port have no bubble. The engi
 registered state, so an operation selected in cycle 2 is always accepted in cycle 3. At most one instruction issues a
 cycle. An illegal instruction issues when it reaches the head and completes without touching a tile.
 
-When the last row of a tile is written, its ready bit is set in every queue entry that names it and in the scoreboard.
-The head can issue on it in the next cycle.
+The wakeup leaves in the cycle after the last row of a tile is written and sets the tile's ready bit in every queue
+entry that names it and in the scoreboard. The head can issue on it in the second cycle after that write.
 
 Row sequencer
 -------------
@@ -144,15 +145,15 @@ Engines
 The compute engine reads row ``r`` of source A and source B in one cycle, for ``r`` = 0 to 15, and sends the pair on
 the operand port with the operation word. When A and B are the same tile, one read serves both ports. When they are
 different tiles in one bank, row ``r`` of A is read in one cycle and row ``r`` of B in the next, so the operation runs
-at half rate. A compute whose row 0 has been read moves into the result writer, which holds up to two operations and
+at half rate. A compute whose row 0 has been read moves into the result writer, which holds up to four operations and
 writes their result rows, in order, to rows 0 to 15 of their destinations. A compute reads its row 0 only when the
 result writer has room.
 
 The load engine writes the rows taken on ``ld_*`` to its destination. The store engine reads its source and sends
 the rows on ``st_*`` with ``st_rob``.
 
-An instruction completes on ``rob_cpl_*`` in the cycle after its last row is written (compute, load) or taken by the
-memory pipeline (store).
+An instruction completes on ``rob_cpl_*`` in the second cycle after its last row is written (compute, load) or taken
+by the memory pipeline (store).
 
 Bank arbitration
 ~~~~~~~~~~~~~~~~
@@ -184,11 +185,11 @@ BR-1).
 Input ports and skid registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``ld_*`` and ``mu_res_*`` each have a two-entry skid register in front of the write crossbar. Their ready is a register
-output. It is high in a cycle when the skid register holds at most one row at the start of the cycle and the engine
-behind it holds an operation that still needs rows: a load held in the load engine (active or waiting) for
-``ld_ready``, and an operation in the result writer for ``mu_res_ready``. A row taken in cycle ``t`` is written from
-cycle ``t + 1`` on, when its bank is granted. With one write a cycle the skid register holds one row and the ready stays
+``ld_*`` and ``mu_res_*`` each have a two-entry skid register in front of the write crossbar. Their ready comes from
+registers. It is high in a cycle when the skid register holds at most one row at the start of the cycle. ``ld_ready``
+also needs a load in the load engine (active or waiting) that still needs rows, and ``mu_res_ready`` depends on the
+skid register alone, so it is high also while the block is idle. A row taken in cycle ``t`` is written from cycle
+``t + 1`` on, when its bank is granted. With one write a cycle the skid register holds one row and the ready stays
 high, which gives full rate.
 
 Every load row in the skid register is marked with the load it belongs to. A load row is taken only for a load held in
@@ -247,9 +248,10 @@ ready in every cycle. We assume the matrix unit returns result row ``r`` 4 cycle
 The measured window is at least 1,024 cycles of steady state, and ``row_rate_pct`` is the lowest of the five data
 ports' transfers per cycle over the window, in percent.
 
-The reference model runs the kernel through the engines and the allocator at 8 banks. Its first iterations are shown
-below (bank of each stream, result latency 4). The weights stay in bank 0, and the five streams of an iteration never
-share a bank with each other or with the neighbouring iterations' streams that overlap them.
+The reference model runs the kernel through the engines and the allocator at 8 banks (``python3 model/mxiq_model.py
+kernel``). Its first iterations are shown below (bank of each stream, result latency 4). The weights stay in bank 0,
+and the five streams of an iteration never share a bank with each other or with the neighbouring iterations' streams
+that overlap them.
 
 ===  ====  ====  ======  ====  ====
 k    C.a   C.b   C.res   L     S
@@ -263,10 +265,10 @@ k    C.a   C.b   C.res   L     S
 ===  ====  ====  ======  ====  ====
 
 Over a window of 2,088 cycles the model moves one row a cycle on every port (``row_rate_pct`` 100) with no bank
-conflict. The same holds for result latencies from 1 to 12 cycles, and from 16 cycles on the rate drops (89% at 16
-cycles). At 9 and 10 banks the kernel also runs at full rate. At 6 and 7 banks it cannot, because the weights and the
-other streams need about seven banks at once (97% at 7 banks, 79% at 6). The ``workload`` run of the testbench
-measures ``row_rate_pct`` 100 over 2,048 cycles on RTL commit bc44c57.
+conflict. The same holds for result latencies from 1 to 24 cycles (``--latency``), and beyond that the rate drops (99%
+at 25 cycles, 89% at 31). At 9 and 10 banks (``--banks``) the kernel also runs at full rate. At 6 and 7 banks it
+cannot, because the weights and the other streams need about seven banks at once (97% at 7 banks, 79% at 6). The
+``workload`` run of the testbench measures ``row_rate_pct`` 100 over 2,048 cycles on RTL commit bc44c57.
 
 Memory test
 -----------
@@ -334,24 +336,34 @@ are timed at 10 ns. This includes the capture paths between the flops of the two
 in the other modes and so would otherwise be timed in no mode.
 
 Each domain has its own reset, asserted asynchronously and released through a two-flop reset synchronizer. ASAP7 scan
-flops have no asynchronous reset, so the synchronizer output is a synchronous reset everywhere else. In test mode the
-synchronizers are bypassed so that scan controls the reset. Every output valid and ready is gated with its own domain's
-asynchronously asserted reset, so none is high from the moment the reset asserts, before any clock edge.
+flops have no asynchronous reset, so the synchronizer output is a synchronous reset everywhere else but at the APB
+side's request register (below). In test mode the synchronizers are bypassed so that scan controls the reset. Every
+output valid and ready is gated with its own domain's asynchronously asserted reset, so none is high from the moment
+the reset asserts, before any clock edge.
 
 The APB crossing is a request and acknowledge handshake through two-flop synchronizers, with the data held stable until
-acknowledged. The BIST start and done flags cross the same way. A core reset asynchronously sets a flag on the APB
-side. The flag stays set, however short the reset, until the ``pclk`` logic has seen it, ended any open access that
-needs the core side with ``apb_pslverr``, dropped its request and marked a BIST run as aborted. After its reset the
-core side ignores the request until it has seen it low. The outcome of each reset alone is given in the interface
-document (Resets).
+acknowledged. The BIST start and done flags cross the same way. A core reset sets a flag on the APB side at once,
+however short the reset, and the flag is released two ``pclk`` edges after the core side leaves reset. Only the
+flag's two-flop synchronized copy, which is ``STATUS`` bit 4, drives the completer's decisions. The completer ends
+with ``apb_pslverr`` every core access in which bit 4 is up, and marks a BIST run as aborted. Its outputs come from
+``pclk`` registers, so ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` change only on rising edges of ``pclk`` (or
+with ``presetn``).
+
+The same core reset clears the request to the core side at once, and the request cannot be raised again until the
+flag is released. A request that the APB side raised after the reset began, before it saw the reset, therefore never
+reaches the core side. After its reset the core side takes a request only once it has seen it low, so no start is
+taken from before or during a reset, and no run is left running after one. The core side's answer data changes only
+when it takes a new request and is held through its reset, so an answer given before the reset is returned intact.
+The outcome of each reset alone is given in the interface document (Resets).
 
 Scan
 ----
 
 Full scan puts 16,048 flops on 16 chains of 1,003 flops (runs r08 and r21, the layouts of releases 1.0 and 1.2),
 well within the 10% balance: the 15,896 scan flops of the netlist and the 152 spare flops. The plan expected about 560 flops a chain, but the netlist has 15,902
-registers, most of them in the 512-bit port registers, skid rows and band registers. The six flops left off the chains are the two stages of each of the three
-reset synchronizers, which have an asynchronous set or clear and no scan twin in the kit.
+registers, most of them in the 512-bit port registers, skid rows and band registers. The seven flops left off the chains are the two stages of each of the three
+reset synchronizers and the APB side's request to the core side, which have an asynchronous clear and no scan twin in
+the kit.
 
 The chains are stitched by location after global placement, in 16 stripes of equal count from south to north, and
 each starts and ends on the east edge at its own ``scan_in`` and ``scan_out`` bit. No chain ends on a synchronizer.
@@ -467,8 +479,8 @@ uses one. Every cell is named ``spare_<group>_<kind>_<index>``, with groups ``s0
 lower row first, so a fix script finds a group with ``get_cells spare_n3_*``. ``flow/spare_report.tcl`` reports the
 groups and the register farthest from them for a layout.
 
-``make eco`` makes a metal-only change on a routed build from a change list (``ECO_LIST``) with
-``flow/eco_spare.tcl``. A list line ``spare NAME KIND SIGNAL...`` takes the nearest unused spare of that kind to the
+``flow/eco_spare.tcl`` makes a metal-only change on a routed build from a change list. It runs from ``eco.mk``
+with the Makefile of commit 98cbe0c (``make eco`` with ``ECO_LIST``), and is not part of the build at later commits. A list line ``spare NAME KIND SIGNAL...`` takes the nearest unused spare of that kind to the
 pins it joins, moves its inputs from the tie net to the named signals and gives its output a new net ``eco_NAME``;
 ``rewire INSTANCE PIN SIGNAL`` moves a pin to a signal, and ``splice`` puts a buffer or inverter in front of an
 input pin. A signal is a port (through its input buffer), a pin as it was before the change (a flop's ``D`` pin

@@ -5,7 +5,7 @@ Each of the 18 macros of ``mxiq`` sits behind a BIST collar, and one controller 
 March C- at the functional clock. Software starts a run over APB, waits for it to end and reads back a pass flag, one
 failure bit for each macro and the length of the run. The macros are tested in three groups, so that the static IR
 drop of one group stays within the specification's 3%. The figures here are for ``NUM_BANKS`` = 8, the configuration
-that was built and signed off (runs r07 and r08), and this description is that of release 1.1.
+that was built and signed off (runs r07 and r08).
 
 A run needs both clocks running and ``test_mode`` and ``scan_en`` at 0. It takes the banks and the payload macros
 away from the functional path, so it is made while the block is idle, normally right after reset and before the core
@@ -20,7 +20,7 @@ The registers sit in the block's APB4 completer on ``pclk``, at byte addresses o
 resolves late). Bits that are not listed read 0. An access that is not word aligned, or to a word above ``CYCLES``,
 ends with ``apb_pslverr`` 1 and has no effect. A write to a read-only register (``ID``, ``STATUS``, ``FAIL`` or
 ``CYCLES``) also ends with ``apb_pslverr`` 1 and has no effect: ``ID`` and ``STATUS`` answer with no wait state, and
-``FAIL`` and ``CYCLES`` after the crossing, with the wait states of a read, keeping the results of the last run.
+``FAIL`` and ``CYCLES`` after the crossing, with the wait states of a read, and a write changes neither.
 Release 1.0 ignored such writes without error and read revision 0x01 in ``ID``. ``apb_pprot`` is ignored.
 
 .. begin scripts/bist_map.py registers
@@ -47,11 +47,14 @@ Address  Register     Bits   Field       Access  Reset   Meaning
 .. end scripts/bist_map.py registers
 
 ``STATUS`` bits 0 to 2 are the controller's busy, done and pass flags, each through its own two-flop synchronizer
-onto ``pclk``, and read 0 while bit 4 is set. Bit 4 is set from the moment ``rst_n`` asserts until the APB side has
-seen the core domain leave reset, four or five ``pclk`` cycles after ``rst_n`` is released. Bit 3 is set when the
-core domain is reset while a run is in progress or while a start is being written. The next write of a start, and
-``presetn``, clear it. ``FAIL`` and ``CYCLES`` are cleared by the start of a run and by ``rst_n``, and hold the
-results of the last run from its end until the next start.
+onto ``pclk``, and read 0 while bit 4 is set. Bit 4 rises at the second ``pclk`` edge after ``rst_n`` asserts (the
+third when its synchronizer resolves late), however short the reset. It falls four or five ``pclk`` edges after the
+core domain leaves reset, which it does two or three ``clk`` edges after ``rst_n`` is released. Bit 3 is set when the
+core domain is reset while a run is in progress or while a start is being written. Bit 3 is also set by a start
+written while the core domain is in reset, and may be set by a core reset that begins within one ``pclk`` cycle after
+a run ends. The next write of a start, and ``presetn``, clear it. ``FAIL`` and ``CYCLES`` are cleared by the start of
+a run and by ``rst_n``, and hold the results of the last run from its end until the next start. During a run ``FAIL``
+reads 0 and ``CYCLES`` the cycles so far.
 
 Running a test
 --------------
@@ -86,11 +89,12 @@ read ``STATUS``     0x008    0x0000_0006  Done and pass
 
 While the run lasts, the functional logic is held in its reset state and every handshake on ``clk`` is closed:
 ``disp_ready``, ``br_ready``, ``rob_cmt_ready``, ``mu_res_ready`` and ``ld_ready`` are low, and so are
-``rob_cpl_valid``, ``mu_op_valid`` and ``st_valid``. They are closed for exactly the ``CYCLES`` count. A dispatch
-presented during the run waits until they reopen. The APB port stays in use. After the run the block is in the state
-of a core reset: the tile map is the reset map, every other physical tile is free, and the contents of the tiles and
-of the queue payload are undefined until written. A start while instructions are in flight still runs, and drops them
-as a core reset would.
+``rob_cpl_valid``, ``mu_op_valid`` and ``st_valid``. ``br_ready`` reopens first, after the ``CYCLES`` count (or two or
+three ``clk`` edges after the release of ``rst_n``), and ``disp_ready``, ``rob_cmt_ready`` and ``mu_res_ready`` follow
+one cycle later. A dispatch presented during the run waits until ``disp_ready`` reopens. The APB port stays in use.
+After the run the block is in the state of a core reset: the tile map is the reset map, every other physical tile is
+free, and the contents of the tiles and of the queue payload are undefined until written. A start while instructions
+are in flight still runs, and drops them as a core reset would.
 
 Groups and run length
 ---------------------
@@ -187,8 +191,9 @@ Event                               Outcome
                                     APB side has seen the core domain leave reset, then aborted 1 with busy, done and
                                     pass 0. ``FAIL`` and ``CYCLES`` read 0. The tile contents are undefined, and a new
                                     run must be started from step 2.
-``rst_n`` asserted during the       The write ends with ``apb_pslverr`` 1 and aborted is set. No run is left running
-start write                         after the reset, whether or not the start had reached the core side.
+``rst_n`` asserted during the       The write ends with ``apb_pslverr`` 1, unless the core side had answered it and
+start write                         it ends before ``STATUS`` bit 4 rises. Either way aborted is set, and no run is
+                                    left running after the reset, whether or not the start had reached the core side.
 ``presetn`` asserted during a run   The run goes on to its end unchanged. The APB side returns to reset, which clears
                                     ``SCRATCH`` and aborted, and ``STATUS`` follows the controller again four ``pclk``
                                     cycles after the release. Steps 4 to 6 then read the run's results as usual.
@@ -196,9 +201,12 @@ start write                         after the reset, whether or not the start ha
 start write                         or may not have started a run, so read ``STATUS`` before starting again.
 ==================================  ===================================================================================
 
-An APB access that needs the core side and is open while ``rst_n`` is asserted, however briefly, ends with
-``apb_pslverr`` 1 and never hangs the bus. After the core domain leaves reset it ignores a request left over from
-before the reset, so a start is never repeated.
+A ``CTRL``, ``FAIL`` or ``CYCLES`` access ends with ``apb_pslverr`` 1 and read data 0 exactly when ``STATUS`` bit 4
+is 1 in at least one cycle of its access phase (a write to ``FAIL`` or ``CYCLES`` ends with ``apb_pslverr`` 1 in any
+case). Because bit 4 rises two ``pclk`` edges after the reset asserts, an access that the core side answered before the
+reset may still complete normally, with its data, in the cycles before. Every access ends, and none hangs the bus.
+The core side takes no start that was written before or during a core reset, so a start is never repeated and no run
+is left running after the reset.
 
 Verification
 ------------
@@ -210,8 +218,8 @@ steps 1 to 6, and the two that the ``resets`` run interrupts begin at step 3.
 Testbench run                                              What it checks
 ========================================================  =============================================================
 ``+test=bist``                                             The registers, then a run on an idle block with a dispatch
-                                                           waiting through it: the ports are closed for the ``CYCLES``
-                                                           count, ``FAIL`` is 0 and pass is 1. It prints ``FIGURE
+                                                           waiting through it: the ports stay closed until the run
+                                                           ends, ``FAIL`` is 0 and pass is 1. It prints ``FIGURE
                                                            bist_cycles``. A second run with a second start written
                                                            while busy must take the same count.
 ``+test=bist_fault +seed=9 +mem_faults=bist_faults``       23 runs against read faults in the macro models, each with
