@@ -282,12 +282,8 @@ module mxiq_apb #(
   always_ff @(posedge clk or negedge core_up_raw) begin
     if (!core_up_raw) begin
       req_q <= 1'b0;
-    end else if (rst) begin
-      req_q <= 1'b0;
-    end else if (state_q == ISSUE) begin
-      req_q <= ~core_down & ~ack_sync;
-    end else if (state_q == WAIT_ACK && (core_down || ack_sync)) begin
-      req_q <= 1'b0;
+    end else begin
+      req_q <= ~rst && (state_q == ISSUE || state_q == WAIT_ACK) && !core_down && !ack_sync;
     end
   end
 
@@ -327,7 +323,8 @@ module mxiq_apb #(
   assign prdata = rdata_q;
   assign pready = ready_q & ~hold_core;
   assign pslverr = ready_q & error_q;
-  assign req = req_q;
+  // The request register has no scan twin and stays off the chains, so test mode holds the request low
+  assign req = req_q & ~test_mode;
   assign req_sel = sel_q;
   assign req_write = write_q;
   assign req_start = start_q;
