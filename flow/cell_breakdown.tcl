@@ -64,6 +64,7 @@ set rules {
   3_5_place_dp       {port_hold_*}                        {port hold delay}
   3_5_place_dp       {remap* rebuffer* load_slew*}        {setup repair}
   4_1_cts            {clkbuf_* clock_*}                   {clock tree}
+  4_1_cts            {scan_chain*_end_inverter}           {scan-out buffers}
   4_1_cts            {remap* rebuffer* load_slew*}        {setup repair}
   4_1_cts            {hold*}                              {hold repair}
   4_cts              {remap* rebuffer* load_slew*}        {setup repair}

@@ -172,11 +172,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
   # an odd number of the function's inverters that the chain no longer passes.
   if {$end_inverters % 2} {
     set inverter [odb::dbInst_create $block $scan_inverter "scan_chain${chain}_end_inverter"]
-    if {[$end_pin getClassName] eq "dbITerm"} {
-      set location [[$end_pin getInst] getLocation]
-    } else {
+    if {$end_pin eq [$block findBTerm "scan_out\[$chain\]"]} {
       set box [$end_pin getBBox]
       set location [list [$box xMin] [$box yMin]]
+    } else {
+      set location [[$end_pin getInst] getLocation]
     }
     $inverter setLocation {*}$location
     $inverter setPlacementStatus PLACED
