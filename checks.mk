@@ -1,4 +1,5 @@
-# Checks of the project's own beyond sign-off: four-state reset, scan shift, collar distance and observation flops
+# Checks of the project's own beyond sign-off: four-state reset, scan shift, collar distance, observation flops and
+# the testbench at other bank counts
 
 include tools/sim_checks.mk
 
@@ -14,7 +15,7 @@ CHECKS_LAYOUT_DEF ?= $(BUILD)/results/asap7/mxiq/base/6_final.def
 CHECKS_DEF := $(CHECKS_DIR)/layout/layout.def
 
 .PHONY: check-xprop check-xprop-fault check-scan check-scan-fault check-collar check-collar-fault check-observation \
-  check-observation-fault checks-layout checks-cells
+  check-observation-fault checks-layout checks-cells bench-banks
 
 checks-layout:
 	@test -f $(CHECKS_LAYOUT_DEF) || { echo "checks: no layout at $(CHECKS_LAYOUT_DEF)"; exit 1; }
@@ -215,3 +216,20 @@ check-observation-fault: checks-layout
 	if [ -n "$$pin" ] && grep -qF "drives $$pin" $$log; then \
 	  echo "check-observation-fault: the check failed on $$pin, as it must"; \
 	else echo "check-observation-fault: the run failed for another reason ($$log)"; exit 1; fi
+
+# Testbench runs beyond the design description's twelve, at 8 banks and at other bank counts
+# Sign-off runs the bench at the default of 8 banks, and takes these runs at 8 banks into coverage and mutants only.
+# Here each must pass: the reads of every bank, the tile reserve after many squashes and the core resets around APB
+# accesses, with the design built at each count.
+BENCH_BANK_COUNTS ?= 8 9 10
+BENCH_BANKS_DIR ?= $(CHECKS_DIR)/bench-banks
+BENCH_BANK_RUNS := +test=bank_reads +seed=24;+test=reserve +seed=23;+test=access_reset +seed=22
+BENCH_BANK_RUNS := $(BENCH_BANK_RUNS);+test=start_reset +seed=21;+test=start_reset +seed=25 +period_ns=1.111
+bench-banks:
+	@failed=; for banks in $(BENCH_BANK_COUNTS); do \
+	  echo "bench-banks: NUM_BANKS $$banks"; \
+	  BENCH_BANKS=$$banks BENCH_OUT=$(BENCH_BANKS_DIR)/$$banks BENCH_THREADS=$(CHECKS_THREADS) \
+	    BENCH_RUNS="$(BENCH_BANK_RUNS)" scripts/run_bench.sh || failed="$$failed $$banks"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench-banks: FAIL at NUM_BANKS$$failed"; exit 1; fi; \
+	echo "bench-banks: pass at NUM_BANKS $(BENCH_BANK_COUNTS)"

@@ -19,9 +19,9 @@ CI_FLOW_VARS := BUILD=$(CI_DIR)/flow THREADS=$(CI_THREADS) NUM_CORES=$(CI_THREAD
 
 # Steps in the order of the report
 # Every step after check-place reads the flow's results, so none of them runs once the flow has failed.
-CI_STEPS := ci-function check-place ci-early check-floorplan check-floorplan-fault check-vt check-vt-fault equiv \
-  equiv-fault
-CI_PLACED_STEPS := $(filter-out ci-function check-place,$(CI_STEPS))
+CI_STEPS := ci-function bench-banks check-place ci-early check-floorplan check-floorplan-fault check-vt check-vt-fault \
+  equiv equiv-fault
+CI_PLACED_STEPS := $(filter-out ci-function bench-banks check-place,$(CI_STEPS))
 CI_STEP_TARGETS := $(addprefix ci-step-,$(CI_STEPS))
 
 .PHONY: ci ci-function ci-early equiv equiv-fault $(CI_STEP_TARGETS)
@@ -44,14 +44,15 @@ ci:
 
 # Order of the steps
 # The function sign-off runs beside the flow, and the early sign-off starts once the layout is placed, beside the
-# short checks. The equivalence waits for the function sign-off as well, so that no more than 12 threads run at
-# once (4 and 7 and one short check, then 7 and 4).
+# short checks. The equivalence and the testbench at other bank counts wait for the function sign-off, so that no
+# more than about 12 threads run at once (4 and 7 and one short check, then 7 and 4 and 4 for a while).
 ci-step-ci-early ci-step-check-floorplan: ci-step-check-place
 ci-step-check-floorplan-fault: ci-step-check-floorplan
 ci-step-check-vt: ci-step-check-floorplan-fault
 ci-step-check-vt-fault: ci-step-check-vt
 ci-step-equiv: ci-step-check-vt-fault ci-step-ci-function
 ci-step-equiv-fault: ci-step-equiv
+ci-step-bench-banks: ci-step-ci-function
 
 # One step with its log, result, start and time
 # A step always succeeds here, so that the others go on, and its result is read back from CI_RESULTS. It runs

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Builds the testbench on the RTL with the simulator and runs every entry of design.json; exits 1 on any failure.
+# Builds the testbench on the RTL with the simulator and runs every entry of design.json, or the runs that BENCH_RUNS
+# lists (separated by semicolons), with the design at BENCH_BANKS banks when set; exits 1 on any failure.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -8,12 +9,20 @@ threads=${BENCH_THREADS:-4}
 mkdir -p "$out/logs"
 
 mapfile -t files < <(python3 -c 'import json; d=json.load(open("design.json")); print("\n".join(d["files"]+d["bench"]["files"]))')
-mapfile -t runs < <(python3 -c 'import json; d=json.load(open("design.json")); print("\n".join(d["bench"]["plusargs"]))')
+if [ -n "${BENCH_RUNS:-}" ]; then
+  IFS=';' read -ra runs <<< "$BENCH_RUNS"
+else
+  mapfile -t runs < <(python3 -c 'import json; d=json.load(open("design.json")); print("\n".join(d["bench"]["plusargs"]))')
+fi
 period=$(python3 -c 'import json; d=json.load(open("design.json")); print(d["clocks"][0]["period_ns"])')
+
+# Another bank count reaches the design through the bench's parameter
+banks=()
+[ -z "${BENCH_BANKS:-}" ] || banks=(+define+BENCH_BANK_PARAMETER -GNUM_BANKS="$BENCH_BANKS")
 
 # Build
 [ -n "${BENCH_SKIP_BUILD:-}" ] || verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module mxiq_tb \
-  tb/kit_cells.sv models/fakeram7_64x256.sv models/fakeregfile_32x46.sv "${files[@]}" \
+  "${banks[@]}" tb/kit_cells.sv models/fakeram7_64x256.sv models/fakeregfile_32x46.sv "${files[@]}" \
   -Mdir "$out/obj" -o mxiq_tb > "$out/build.log" 2>&1 || { grep -m5 -A3 "%Error" "$out/build.log"; echo "bench build failed"; exit 1; }
 
 # Runs

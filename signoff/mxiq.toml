@@ -35,3 +35,12 @@ fails = "bench"
 name = "apb_revision_0x01"
 build = '''sed -i "s/BANK_COUNT, 8'h02}/BANK_COUNT, 8'h01}/" rtl/mxiq_apb.sv && grep -q "BANK_COUNT, 8'h01}" rtl/mxiq_apb.sv'''
 fails = "bench"
+
+# Runs of the testbench beyond the twelve of the design description: core resets around a BIST start write and
+# around APB accesses, the tile reserve after many squashes, and reads of every bank on each read port. make
+# bench-banks repeats them at 9 and 10 banks.
+[[extra_bench]]
+top = "mxiq_tb"
+files = ["tb/mxiq_tb_pkg.sv", "tb/mxiq_tb.sv"]
+plusargs = ["+test=start_reset +seed=21", "+test=start_reset +seed=25 +period_ns=1.111", "+test=access_reset +seed=22", "+test=reserve +seed=23", "+test=bank_reads +seed=24"]
+timescale = "1ns/1ps"

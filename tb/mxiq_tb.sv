@@ -2,7 +2,9 @@
 
 `timescale 1ns/1ps
 
-module mxiq_tb;
+module mxiq_tb #(
+  parameter int NUM_BANKS = 8
+);
   import mxiq_tb_pkg::*;
 
   // Ports
@@ -53,7 +55,13 @@ module mxiq_tb;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
+  // Builds at another bank count define BENCH_BANK_PARAMETER and set NUM_BANKS. Sign-off builds the bench as it
+  // stands, with the design at its own default.
+`ifdef BENCH_BANK_PARAMETER
+  mxiq #(.NUM_BANKS(NUM_BANKS)) dut (.*);
+`else
   mxiq dut (.*);
+`endif
 
   // APB register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -175,6 +183,18 @@ module mxiq_tb;
   bit bist_hold = 1'b0;
   longint bist_rise = -1;
   bit apb_started = 1'b0;
+
+  // Core resets short enough to begin and end between two samples, and the clk edges since the last release
+  bit core_reset_fell = 1'b0;
+  bit reset_quiet_due = 1'b0;
+  longint clk_rises = 0;
+  longint rises_at_release = 0;
+  realtime clk_rise_time = 0.0;
+
+  // pclk edges, to place the end of an APB access against a core reset
+  longint pclk_edges = 0;
+  longint apb_access_edge = 0;
+  longint apb_end_edge = 0;
 
   // Previous sample for stability checks
   bit prev_ok = 1'b0;
@@ -965,15 +985,14 @@ module mxiq_tb;
       $finish;
     end
 
-    // Core reset
-    if (!rst_n) begin
+    // Core reset, also one that began and ended since the last sample
+    if (!rst_n || core_reset_fell) begin
+      core_reset_fell = 1'b0;
       if (trace) begin
         $display("trace %0d: core reset", cycle);
       end
       reset_edges++;
-      if (reset_edges > 2 || apb_started) begin
-        check_quiet("core reset asserted");
-      end
+      reset_quiet_due = reset_edges > 2 || apb_started;
       if (!model_reset_done) begin
         reset_model();
       end
@@ -985,7 +1004,10 @@ module mxiq_tb;
     model_reset_done = 1'b0;
     reset_edges = 0;
     release_edges++;
-    if (release_edges <= 2) begin
+
+    // The core side is still in reset at the first two clk edges after the release. A release in the last moments
+    // before a sample's edge already has that edge behind it at the next sample.
+    if (release_edges <= 2 && clk_rises - rises_at_release < 2) begin
       check_quiet("core side still in reset after release");
     end
     if (release_edges > 8 && !bist_window && (!br_ready || !rob_cmt_ready)) begin
@@ -1353,16 +1375,34 @@ module mxiq_tb;
       probe_disp_ready();
       #(half_ns - 0.12);
       sample_edge();
+
+      // The reset may have fallen in this very time step, before the block's outputs followed
+      if (reset_quiet_due) begin
+        #(0.005);
+        check_quiet("core reset asserted");
+        reset_quiet_due = 1'b0;
+      end
     end
   end
 
   // Reset gating, checked right after an assertion before any edge
 
   always @(negedge rst_n) begin
+    core_reset_fell = 1'b1;
     if (apb_started) begin
       #(0.005);
       check_quiet("core reset just asserted");
     end
+  end
+
+  // A clk edge in the time step of the release counts as one after it, as the synchronizer may take it so
+  always @(posedge rst_n) begin
+    rises_at_release = clk_rises - longint'(clk_rise_time == $realtime);
+  end
+
+  always @(posedge clk) begin
+    clk_rise_time = $realtime;
+    clk_rises++;
   end
 
   always @(negedge presetn) begin
@@ -1379,6 +1419,30 @@ module mxiq_tb;
   always @(posedge pclk) begin
     if (apb_started && !presetn && (apb_pready || apb_pslverr)) begin
       fail("apb_pready or apb_pslverr high while presetn is asserted");
+    end
+  end
+
+  // APB outputs move only with a rising pclk edge or with presetn
+  realtime pclk_rise_time = 0.0;
+  realtime presetn_change_time = 0.0;
+
+  always @(posedge pclk) begin
+    pclk_rise_time = $realtime;
+    pclk_edges++;
+  end
+
+  always @(posedge presetn or negedge presetn) begin
+    presetn_change_time = $realtime;
+  end
+
+  // The check waits a picosecond, because the simulator may run it before the processes that note the edge
+  always @(apb_prdata or apb_pready or apb_pslverr) begin
+    realtime changed;
+    changed = $realtime;
+    #(0.001);
+    if (apb_started && changed != pclk_rise_time && changed != presetn_change_time) begin
+      fail($sformatf("APB outputs changed between pclk edges (pready %b, pslverr %b, prdata %h), %0.3f ns after the last edge",
+                     apb_pready, apb_pslverr, apb_prdata, changed - pclk_rise_time));
     end
   end
 
@@ -1414,6 +1478,7 @@ module mxiq_tb;
     // Access phase
     @(posedge pclk);
     #(0.1);
+    apb_access_edge = pclk_edges;
     if (!presetn) begin
       aborted = 1'b1;
     end else begin
@@ -1439,6 +1504,7 @@ module mxiq_tb;
       end
       @(posedge pclk);
       #(0.1);
+      apb_end_edge = pclk_edges;
     end
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -1661,6 +1727,9 @@ module mxiq_tb;
     end else begin
       num_banks = int'(id[15:8]);
       phys_tiles = 4 * num_banks;
+    end
+    if (id[15:8] != 8'(NUM_BANKS)) begin
+      fail($sformatf("ID reads %0d banks, the bench was built for %0d", id[15:8], NUM_BANKS));
     end
   endtask
 
@@ -2588,6 +2657,358 @@ module mxiq_tb;
     run_random(300);
   endtask
 
+  // Poll STATUS until the APB side no longer sees the core domain in reset
+  task automatic status_after_core_reset(input string where, output logic [31:0] data);
+    int polls;
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, data);
+      polls++;
+    end while (data[4] && polls < 20);
+    if (data[4]) begin
+      fail($sformatf("%s: STATUS %h, bit 4 still set %0d reads after the core reset", where, data, polls));
+    end
+  endtask
+
+  // A core reset during a start write, from its setup phase into the first cycles of its access phase. The write
+  // ends with an error and sets aborted, no run is left, and work presented from the release goes through.
+  task automatic start_write_reset(real offset, real length);
+    instr words [$];
+    logic [31:0] data;
+    logic [31:0] rdata;
+    bit slverr;
+    bit aborted;
+    int waits;
+    int waited;
+    bit owed;
+    string where;
+
+    where = $sformatf("core reset of %0.2f ns from %0.2f ns after the setup edge of a start write", length, offset);
+
+    // The aborted flag of the last case is cleared by an APB reset
+    apb_reset_pulse(2);
+    apb_read(REG_STATUS, data);
+    if (data[4] || data[3] || data[0]) begin
+      fail($sformatf("%s: STATUS %h before the write", where, data));
+    end
+
+    // The start may reach the core side before the reset, which must then end the run
+    @(posedge clk);
+    bist_window = 1'b1;
+    reset_model();
+
+    @(posedge pclk);
+    #(0.1);
+    fork
+      apb_transfer(1'b1, REG_CTRL, 32'h1, 4'hF, rdata, slverr, aborted, waits);
+      begin
+        #(offset - 0.1);
+        rst_n = 1'b0;
+        #(length);
+        rst_n = 1'b1;
+
+        // Loads of every tile, then stores of them, presented once the bench has taken the reset
+        wait (!core_reset_fell);
+        bist_window = 1'b0;
+        for (int t = 0; t < 8; t++) begin
+          words.push_back(make(LOAD, t, 0, 0, 1'b0));
+        end
+        for (int t = 0; t < 8; t++) begin
+          words.push_back(make(STORE, 0, t, 0, 1'b0));
+        end
+        foreach (words[n]) begin
+          issue(words[n]);
+        end
+      end
+    join
+    if (aborted || !slverr) begin
+      fail($sformatf("%s: the write ended with pslverr %b", where, slverr));
+    end
+
+    // A run left behind would close the ports for its whole length
+    waited = 0;
+    do begin
+      tick();
+      waited++;
+      owed = 1'b0;
+      foreach (words[n]) begin
+        owed |= !words[n].completed;
+      end
+    end while (owed && waited < 1000);
+    foreach (words[n]) begin
+      if (!words[n].completed) begin
+        fail($sformatf("%s: %s, presented at the release, %s in 1000 cycles", where, words[n].name(),
+                       words[n].dispatched ? "did not complete" : "was not dispatched"));
+        break;
+      end
+    end
+    drain();
+
+    status_after_core_reset(where, data);
+    if (data != 32'h8) begin
+      fail($sformatf("%s: STATUS %h once the core side is back, 8 (aborted alone) expected", where, data));
+    end
+  endtask
+
+  task automatic test_start_reset();
+    real lengths [7] = '{0.1, 0.45, 1.3, 2.9, 5.2, 7.79, 10.0};
+    max_cycles = cycle + 200000;
+    clear_gates();
+    drain();
+    start_write_reset(0.91, 7.79);
+    for (int step = 0; step < 39; step++) begin
+      foreach (lengths[n]) begin
+        start_write_reset(0.15 + 0.65 * step, lengths[n]);
+      end
+    end
+  endtask
+
+  // Core accesses with a core reset asserted in their last cycle, while apb_pready is high, or in their setup phase.
+  // STATUS bit 4 rises at the second pclk edge after the assertion, so an access may still end normally, with its
+  // data, at the first two edges and must end with an error after them. Each ends, and core accesses work again.
+  int cycles_kept = 0;
+
+  task automatic core_access_reset(int kind, bit in_setup, real offset, real length);
+    logic [11:0] addresses [7] = '{REG_CYCLES, REG_FAIL, REG_CTRL, REG_CTRL, REG_FAIL, REG_CYCLES, REG_CTRL};
+    logic [31:0] values [7] = '{32'h0, 32'h0, 32'h0, 32'h0, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h1};
+    logic [11:0] addr;
+    bit write;
+    bit start;
+    bit read_only;
+    logic [31:0] expect_data;
+    logic [31:0] rdata;
+    logic [31:0] data;
+    logic [31:0] scratch;
+    bit slverr;
+    bit aborted;
+    int waits;
+    int cycles_reg;
+    longint reset_edge;
+    longint release_edge;
+    longint after_reset;
+    bit asserted;
+    bit released;
+    string where;
+
+    addr = addresses[kind];
+    write = kind >= 3;
+    start = kind == 6;
+    read_only = write && addr != REG_CTRL;
+    where = $sformatf("%s %h with a core reset of %0.2f ns from %0.2f ns after %s", write ? "write to" : "read of",
+                      addr, length, offset, in_setup ? "its setup edge" : "apb_pready rose");
+
+    // CYCLES holds the count of a run, so that a read answered before the reset has something to show
+    if (addr == REG_CYCLES && !write) begin
+      run_bist(cycles_reg);
+      cycles_kept = cycles_reg;
+      drain();
+    end
+    expect_data = addr == REG_CYCLES ? 32'(cycles_kept) : 32'h0;
+    if (start) begin
+      @(posedge clk);
+      bist_window = 1'b1;
+      reset_model();
+    end
+
+    asserted = 1'b0;
+    released = 1'b0;
+    reset_edge = 0;
+    release_edge = 0;
+    @(posedge pclk);
+    #(0.1);
+    fork
+      begin
+        if (in_setup) begin
+          #(offset - 0.1);
+        end else begin
+          @(posedge apb_pready);
+          #(offset);
+        end
+        rst_n = 1'b0;
+        reset_edge = pclk_edges;
+        asserted = 1'b1;
+        #(length);
+        rst_n = 1'b1;
+        release_edge = pclk_edges;
+        released = 1'b1;
+      end
+    join_none
+    apb_transfer(write, addr, values[kind], 4'hF, rdata, slverr, aborted, waits);
+    wait (asserted);
+
+    // The access as the APB side saw it
+    after_reset = apb_end_edge - reset_edge;
+    if (aborted) begin
+      fail($sformatf("%s: cut short", where));
+    end else if (after_reset > 10) begin
+      fail($sformatf("%s: ended %0d pclk edges after the reset asserted", where, after_reset));
+    end
+    if (!aborted && !slverr) begin
+      if (after_reset > 2) begin
+        fail($sformatf("%s: ended without pslverr %0d pclk edges after the reset asserted, after STATUS bit 4 rose",
+                       where, after_reset));
+      end else if (read_only) begin
+        fail($sformatf("%s: ended without pslverr", where));
+      end else if (!write && rdata != expect_data) begin
+        fail($sformatf("%s: read %h without pslverr, %h expected", where, rdata, expect_data));
+      end
+    end else if (read_only && rdata != 0) begin
+      fail($sformatf("%s: ended with prdata %h", where, rdata));
+    end
+
+    // An access whose first access cycle has STATUS bit 4 at 1 ends with an error. The bit is surely up from the
+    // third pclk edge after the assertion to the third after the release.
+    if (!rst_n) begin
+      apb_transfer(1'b0, REG_CYCLES, '0, '0, data, slverr, aborted, waits);
+      wait (released);
+      if (apb_access_edge >= reset_edge + 3 && apb_access_edge <= release_edge + 3 && (aborted || !slverr)) begin
+        fail($sformatf("%s: a CYCLES read begun in the reset ended with pslverr %b", where, slverr));
+      end
+    end
+    wait (released);
+    if (start) begin
+      wait (!core_reset_fell);
+      bist_window = 1'b0;
+    end
+
+    // Once bit 4 falls no run is left, and core and APB accesses work again
+    status_after_core_reset(where, data);
+    if (start ? data != 32'h8 : data[0]) begin
+      fail($sformatf("%s: STATUS %h once the core side is back%s", where, data, start ? ", 8 expected" : ""));
+    end
+    apb_read(REG_CYCLES, data);
+    if (data != 0) begin
+      fail($sformatf("%s: CYCLES reads %h after the reset", where, data));
+    end
+    cycles_kept = 0;
+    scratch = $urandom;
+    apb_write(REG_SCRATCH, scratch);
+    apb_read(REG_SCRATCH, data);
+    if (data != scratch) begin
+      fail($sformatf("%s: SCRATCH reads %h after the reset, %h written", where, data, scratch));
+    end
+    apb_read(REG_ID, data);
+    if (data != {16'h4D51, 8'(num_banks), 8'h02}) begin
+      fail($sformatf("%s: ID reads %h after the reset", where, data));
+    end
+  endtask
+
+  task automatic test_access_reset();
+    real offsets [10] = '{0.02, 0.6, 2.5, 5.0, 7.5, 9.0, 9.6, 9.9, 9.95, 9.99};
+    real lengths [4] = '{0.2, 1.7, 24.0, 63.0};
+    real setup_offsets [3] = '{1.0, 6.0, 9.8};
+    max_cycles = cycle + 400000;
+    clear_gates();
+    drain();
+    for (int kind = 0; kind < 7; kind++) begin
+      foreach (offsets[o]) begin
+        foreach (lengths[n]) begin
+          core_access_reset(kind, 1'b0, offsets[o], lengths[n]);
+        end
+      end
+      foreach (setup_offsets[o]) begin
+        core_access_reset(kind, 1'b1, setup_offsets[o], 0.2);
+        core_access_reset(kind, 1'b1, setup_offsets[o], 24.0);
+      end
+    end
+  endtask
+
+  // One round of squashed loads: a load of t6 whose rows are held back, then two loads behind it that carry a new
+  // tag, mispredicted 22 cycles after the first of them, with the rows of t6 from three cycles later
+  task automatic reserve_round(int tag);
+    instr first;
+    instr carrier;
+    longint squash_at;
+    stall_until[P_LD] = cycle + 100000;
+    first = make(LOAD, 6, 0, 0, 1'b0);
+    issue(first);
+    wait_for(first, 100, "reserve");
+    allocate_tag(tag);
+    carrier = make(LOAD, 5, 0, 0, 1'b0);
+    issue(carrier);
+    issue(make(LOAD, 4, 0, 0, 1'b0));
+    wait_for(carrier, 100, "reserve");
+    squash_at = carrier.dispatch_cycle + 22;
+    resolve_at(tag, 1'b1, squash_at);
+    stall_until[P_LD] = squash_at + 3;
+    while (cycle <= squash_at) begin
+      tick();
+    end
+    issue(make(LOAD, 5, 0, 0, 1'b0));
+    issue(make(STORE, 0, 5, 0, 1'b0));
+    issue(make(STORE, 0, 4, 0, 1'b0));
+    drain();
+  endtask
+
+  // Loads of t0 and t1 in turn with commits held, up to the rename log's 32. No more may go than leave
+  // NUM_BANKS + 2 tiles free, and every tile reads back once commits resume.
+  task automatic reserve_fill();
+    instr words [$];
+    int accepted;
+    int limit;
+    hold_low[P_CMT] = 1'b1;
+    for (int n = 0; n < 32; n++) begin
+      words.push_back(make(LOAD, n % 2, 0, 0, 1'b0));
+      issue(words[n]);
+    end
+    tick(300);
+    accepted = 0;
+    foreach (words[n]) begin
+      accepted += int'(words[n].dispatched);
+    end
+    limit = phys_tiles - 8 - (num_banks + 1);
+    note($sformatf("tile reserve: %0d of 32 loads taken with commits held, at most %0d may be", accepted, limit));
+    if (accepted > limit) begin
+      fail($sformatf("%0d loads taken with commits held, at most %0d leave more than %0d of %0d tiles free", accepted,
+                     limit, num_banks + 1, phys_tiles));
+    end
+    hold_low[P_CMT] = 1'b0;
+    for (int t = 0; t < 8; t++) begin
+      issue(make(STORE, 0, t, 0, 1'b0));
+    end
+    drain();
+  endtask
+
+  // The first reserve check follows 30 rounds, and later ones more rounds, so that the allocation count wraps
+  // several times between them
+  task automatic test_reserve();
+    int rounds [3] = '{30, 34, 30};
+    int tag;
+    clear_gates();
+    load_all_tiles();
+    drain();
+    tag = 0;
+    foreach (rounds[n]) begin
+      for (int round = 0; round < rounds[n]; round++) begin
+        reserve_round(tag);
+        tag = (tag + 5) % 16;
+      end
+      reserve_fill();
+    end
+  endtask
+
+  // New destinations take the next bank in rotation, so a fresh tile in each round lands in the next bank. Each is
+  // read at once on operand port A, on operand port B and on the store port, and a compute result is stored too.
+  task automatic test_bank_reads();
+    clear_gates();
+    load_all_tiles();
+    drain();
+    for (int n = 0; n < 2 * phys_tiles; n++) begin
+      int x;
+      x = n % 8;
+      issue(make(LOAD, x, 0, 0, 1'b0));
+      issue(make(COMPUTE, (x + 3) % 8, x, (x + 1) % 8, 1'b1));
+      issue(make(COMPUTE, (x + 5) % 8, (x + 2) % 8, x, 1'b1));
+      issue(make(STORE, 0, x, 0, 1'b0));
+      issue(make(STORE, 0, (x + 3) % 8, 0, 1'b0));
+    end
+    drain();
+    for (int t = 0; t < 8; t++) begin
+      issue(make(STORE, 0, t, 0, 1'b0));
+    end
+    drain();
+  endtask
+
   // Main sequence
 
   initial begin
@@ -2621,6 +3042,8 @@ module mxiq_tb;
     $display("mxiq_tb: test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
     start_up();
+
+    // Sign-off takes at most twelve runs, so newer cases also run at the end of an existing run of their kind
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
@@ -2629,9 +3052,23 @@ module mxiq_tb;
       "random": test_random();
       "stalls": test_stalls();
       "branch": test_branch();
-      "wakeup": test_wakeup();
-      "squash": test_squash();
-      "resets": test_resets();
+      "wakeup": begin
+        test_wakeup();
+        test_bank_reads();
+      end
+      "squash": begin
+        test_squash();
+        test_reserve();
+      end
+      "resets": begin
+        test_resets();
+        test_start_reset();
+        test_access_reset();
+      end
+      "start_reset": test_start_reset();
+      "access_reset": test_access_reset();
+      "reserve": test_reserve();
+      "bank_reads": test_bank_reads();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
