@@ -295,8 +295,9 @@ first cycle after ``rst_n`` is released
 Release 1.0 ignored these writes without error, with the same wait states, and its ``ID`` read revision 0x01.
 Release 1.1 makes the change on the layout of 1.0 (specification, section Release 1.1), and release 1.2 keeps it
 in a new layout with the same pins; no port or register of this document differs between releases 1.1 and 1.2.
-Release 2.0 keeps them too, and changes only the clock and the port budgets (specification, section Speed grade
-at 1066 MHz).
+Release 2.0 keeps them too. It changes the clock and the port budgets (specification, section Speed grade at 1066
+MHz), and what a core reset does to an open APB access and a BIST start (Resets), where releases 1.0 to 1.2 can
+leave a run behind after the reset and can take their next state from the raw core reset flag.
 
 Memory test
 -----------

@@ -932,7 +932,8 @@ Speed grade at 1066 MHz (release 2.0)
 
 Release 2.0 is the same block at a faster clock. The next chip pairs the core with LPDDR5X-8533, whose command clock
 is 8,533 MT/s over 8, 1066.7 MHz, and the core clock stays locked 1:1 to it, so ``clk`` runs at 0.9375 ns in
-``func`` and ``bist``. The function is the same cycle for cycle at every port, with the same 8 banks and 18 macros,
+``func`` and ``bist``. The function is the same cycle for cycle at every port, but for the core reset crossing of
+the APB block (Clocks, resets and modes), with the same 8 banks and 18 macros,
 the same outline and die, and every signal pin at the same layer and position in the LEF abstract, so that a chip's
 floorplan takes the block unchanged. The sections above keep their text for 900 MHz, the clock of releases 1.0 to
 1.2; this section states the grade, and where it differs from them, it holds.
