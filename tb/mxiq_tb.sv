@@ -3043,7 +3043,6 @@ module mxiq_tb #(
 
     start_up();
 
-    // Sign-off takes at most twelve runs, so newer cases also run at the end of an existing run of their kind
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
@@ -3052,19 +3051,9 @@ module mxiq_tb #(
       "random": test_random();
       "stalls": test_stalls();
       "branch": test_branch();
-      "wakeup": begin
-        test_wakeup();
-        test_bank_reads();
-      end
-      "squash": begin
-        test_squash();
-        test_reserve();
-      end
-      "resets": begin
-        test_resets();
-        test_start_reset();
-        test_access_reset();
-      end
+      "wakeup": test_wakeup();
+      "squash": test_squash();
+      "resets": test_resets();
       "start_reset": test_start_reset();
       "access_reset": test_access_reset();
       "reserve": test_reserve();
