@@ -384,3 +384,51 @@ consistent; SG-1 to SG-6 are its findings.
      - Strap changes go on M5 to M7 and are priced in tracks at global route, with no overflow, before they are taken.
      - ``make channels`` at global route in the run record of the grid change
      - open
+
+Repairs before release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Simulation of the mainline at commit 5d04d46 found four faults in the RTL and one in the constraints, RP-1 to RP-5.
+Each new testbench run failed on that RTL and passes on the repaired one, at 8, 9 and 10 banks (``make bench-banks``).
+The repaired block is laid out and signed off in runs r26 to r29.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 28 20 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - RP-1
+     - serious
+     - ``rst_n`` low for 7.8 ns, 0.9 ns into the setup phase of a start write to ``CTRL``, with every port ready: the write ends with ``apb_pslverr`` 1, but a whole BIST run begins 15 ``clk`` cycles after the release, and the 11 instructions dispatched since never complete. The completer raised its request before it saw the core reset flag, and the core side, out of its short reset and armed again, took it.
+     - The core reset flag clears the request register at once and holds it until two ``pclk`` edges after the reset, when the completer has seen the synchronized flag and ends the access with an error.
+     - ``+test=start_reset`` at 0.9375 and 1.111 ns; sign-off ``crossings``
+     - r29
+   * - RP-2
+     - serious
+     - A core reset near the ``pclk`` edge that completes a read of ``CYCLES``: ``hold_core`` read the raw flag, so ``apb_pready`` fell between ``pclk`` edges and about 38 flops could take different next states, one split of which left ``apb_pready`` low for ever.
+     - Every decision reads the synchronized flag (``STATUS`` bit 4) alone, and the APB outputs come from ``pclk`` registers; the crossing entry of the synchronized core reset names the flops that take it.
+     - ``+test=access_reset``, and the check in every run that the APB outputs change only on ``pclk`` edges; sign-off ``crossings``
+     - r29
+   * - RP-3
+     - serious
+     - At 10 banks, 30 rounds of a mispredict behind a held load: 22 loads are then accepted where 21 may be, and at 9 banks a store returns another load's rows. The squash count was taken at 7 bits from the 6-bit allocation counter.
+     - The difference is taken at the counter's width.
+     - ``+test=reserve`` at 9 and 10 banks
+     - held
+   * - RP-4
+     - serious
+     - At 9 banks a store of a tile in bank 8 sends 16 rows of zero. The read crossbar had ``NUM_BANKS / 2`` pairs.
+     - ``(NUM_BANKS + 1) / 2`` pairs, the last of one bank at an odd count.
+     - ``+test=bank_reads`` at 7 and 9 banks
+     - held
+   * - RP-5
+     - serious
+     - The collar-select case analysis of ``func``, ``bist`` and the hand-off SDC matched ``*active_q*``, which also holds ``u_bist.active_q``, so its path to the ten copies was timed at speed in no mode.
+     - The case names only the copies (``*u_bank.active_q*`` and ``*u_payload_*.active_q*``), ten pins in each file.
+     - sign-off ``slack`` (72 items, 66 before)
+     - r29

@@ -8,8 +8,8 @@ the fix of each run.
 
 ``signoff.csv`` is written by the sign-off command itself (``signoff run ... --record``, which ``make signoff``
 passes), and the sign-off check ``record`` holds later runs to within 2% of its rows. The rows of ``mxiq`` hold the
-figures of the layout of release 1.2's flow, written by run r18; before, they held those of run r08, which the
-release run r09 equalled. The rows of ``mxiq_eco`` hold the figures of the release 1.1 layout, written by run r12. The ``*_signoff.txt`` files are excerpts of the sign-off logs of
+figures of the repaired layout at the speed grade, written by run r29; before, they held those of release 1.2's
+layout (run r18), and earlier those of run r08, which the release run r09 equalled. The rows of ``mxiq_eco`` hold the figures of the release 1.1 layout, written by run r12. The ``*_signoff.txt`` files are excerpts of the sign-off logs of
 the runs they name, ``r09_handoff_manifest.txt``, ``r13_handoff_manifest.txt`` and ``r21_handoff_manifest.txt`` are
 the manifests of the hand-off packages of releases 1.0, 1.1 and 1.2, and ``r13_handoff_compare.txt`` and
 ``r21_handoff_compare.txt`` compare each with the release before. The release 1.2 call, run r21, was held to the
@@ -277,6 +277,36 @@ the manifests of the hand-off packages of releases 1.0, 1.1 and 1.2, and ``r13_h
      - not read
      - not run
      - 92,258 placed, SLVT 3.00%
+     - 80,061
+   * - `r26 <r26_r29_repairs.rst>`_
+     - de59a1a: the repaired RTL and collar-select case
+     - GDS; sign-off in parts (crossings, slack, structure, electrical passed); own checks 21 of 23
+     - +23.9 (+19.6 sign-off)
+     - 0
+     - +10.2 (sign-off, worst of all)
+     - 234
+     - 0 router
+     - 91,670 in the DEF, SLVT 4.65%
+     - 80,061
+   * - `r27 <r26_r29_repairs.rst>`_
+     - 47331e4 and 6b459a5: the request register held low in test mode, the restitch's own inverter
+     - GDS; sign-off in parts passed; own checks 23 of 23
+     - +32.1 (+28.5 sign-off)
+     - 0
+     - +10.3 (sign-off, worst of all)
+     - 306
+     - 0 router
+     - 90,591 in the DEF, SLVT 3.52%
+     - 80,061
+   * - `r29 <r26_r29_repairs.rst>`_
+     - 97ebd46, in a clean checkout; the layout of r27, byte for byte
+     - GDS and whole sign-off: SIGNOFF PASS, 29 passed; own checks 23 of 23
+     - +32.1 (+28.5 sign-off)
+     - 0
+     - +10.3 (sign-off, worst of all)
+     - 306
+     - 0 router, 0 deck
+     - 90,591 placed, 13,452.2 um2 of cells
      - 80,061
    * - r08x (in the r08 record)
      - bc44c57, 0f246b2 with ``SCAN_RESTITCH = 1``

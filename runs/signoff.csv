@@ -3,20 +3,19 @@ mxiq,bench_bist_cycles,1930
 mxiq,bench_dispatch_to_operand_cycles,7
 mxiq,bench_operand_stall_cycles,0
 mxiq,bench_row_rate_pct,100
-mxiq,cell_area_um2,13029.3
+mxiq,cell_area_um2,13452.2
 mxiq,core_area_um2,80061.7
 mxiq,die_area_um2,82590.5
-mxiq,excepted_endpoints,3426
+mxiq,excepted_endpoints,3372
 mxiq,exceptions,18
-mxiq,hold_slack_ns,0.010319
-mxiq,logic_power_mw,47.6903
-mxiq,max_delays_ns,11.111
-mxiq,period_ns,1.111
-mxiq,power_mw,151.046
-mxiq,setup_slack_ns,0.042302
-mxiq,synth_cells,68203
-mxiq,timed_endpoints,135330
-mxiq,wire_length_um,1.56987e+06
+mxiq,hold_slack_ns,0.010254
+mxiq,max_delays_ns,10.9375
+mxiq,period_ns,0.9375
+mxiq,power_mw,180.668
+mxiq,setup_slack_ns,0.028462
+mxiq,synth_cells,71442
+mxiq,timed_endpoints,135341
+mxiq,wire_length_um,1.6155e+06
 mxiq_eco,bench_bist_cycles,1930
 mxiq_eco,bench_dispatch_to_operand_cycles,7
 mxiq_eco,bench_operand_stall_cycles,0
