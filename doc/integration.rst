@@ -156,11 +156,13 @@ stitched by location after placement and, from release 1.2 on, stitched again in
 it is built, so their order changes with every layout, and each layout gets its own scan description. On the
 layout of release 1.2 (run r21) they hold 16,048 flops, the 152 spare flops among them, 1,003 on each chain, and
 every chain inverts the data between input and output, as on the layout of releases 1.0 and 1.1; the order of the
-flops on each chain is new, so patterns made for an earlier release do not apply.
+flops on each chain is new, so patterns made for an earlier release do not apply. On the repaired layout of the
+mainline (run r29) they hold 16,047 flops, 1,002 or 1,003 a chain, because the APB side's request register is no
+longer on a chain.
 
-Every scan flop is on a chain, the 136 collar observation flops and the 88 APB flops included. The seven flops left off
-are the two stages of each of the three reset synchronizers and the APB side's request to the core side, which have
-an asynchronous clear and no scan twin in the kit. The macros are not on the chains either. Their inputs are observed through the collar observation flops, their
+Every scan flop is on a chain, the 136 collar observation flops and the APB flops included. The flops left off are
+the two stages of each of the three reset synchronizers, and on the mainline also the APB side's request to the core
+side, which test mode holds low. They have an asynchronous clear and no scan twin in the kit. The macros are not on the chains either. Their inputs are observed through the collar observation flops, their
 outputs should be taken as unknown in capture, and BIST tests the macros themselves (Memory BIST, below).
 
 =======================  ============  ============  ===========================================================

@@ -359,11 +359,12 @@ The outcome of each reset alone is given in the interface document (Resets).
 Scan
 ----
 
-Full scan puts 16,048 flops on 16 chains of 1,003 flops (runs r08 and r21, the layouts of releases 1.0 and 1.2),
-well within the 10% balance: the 15,896 scan flops of the netlist and the 152 spare flops. The plan expected about 560 flops a chain, but the netlist has 15,902
+Full scan puts 16,048 flops on 16 chains of 1,003 flops in the layouts of releases 1.0 and 1.2 (runs r08 and r21),
+and 16,047 on chains of 1,002 or 1,003 in the repaired layout (run r29), well within the 10% balance: the 15,895
+scan flops of the repaired netlist and the 152 spare flops. The plan expected about 560 flops a chain, but the netlist has 15,902
 registers, most of them in the 512-bit port registers, skid rows and band registers. The seven flops left off the chains are the two stages of each of the three
 reset synchronizers and the APB side's request to the core side, which have an asynchronous clear and no scan twin in
-the kit.
+the kit. Test mode holds the request to the core side low.
 
 The chains are stitched by location after global placement, in 16 stripes of equal count from south to north, and
 each starts and ends on the east edge at its own ``scan_in`` and ``scan_out`` bit. No chain ends on a synchronizer.
