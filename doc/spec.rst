@@ -121,7 +121,7 @@ instruction in the rename stage takes its tile (9 tiles at 8 banks). It does not
 Both rules come from the reference model. Rename runs many instructions ahead of the engines, so the banks that the
 engines hold at rename time say little about the operations that will run beside the new tile, and with the free list
 nearly empty the allocator has no choice to make. The plan's first policy (avoid the banks of operations held in the
-engines, no reserve) gave 2,662 bank conflicts and a row rate of 59% on the sustained kernel. The policy above gives
+engines, no reserve) gives 2,647 bank conflicts and a row rate of 59% on the sustained kernel. The policy above gives
 none. Neither rule changes what any instruction computes.
 
 Issue
@@ -265,8 +265,9 @@ k    C.a   C.b   C.res   L     S
 ===  ====  ====  ======  ====  ====
 
 Over a window of 2,088 cycles the model moves one row a cycle on every port (``row_rate_pct`` 100) with no bank
-conflict. The same holds for result latencies from 1 to 24 cycles (``--latency``), and beyond that the rate drops (99%
-at 25 cycles, 89% at 31). At 9 and 10 banks (``--banks``) the kernel also runs at full rate. At 6 and 7 banks it
+conflict. The same holds for result latencies from 1 to 22 cycles (``--latency``), and beyond that the rate drops
+(98.8% at 23 cycles, 97.5% at 24, 96.3% at 25, 87.3% at 31). At 9 and 10 banks (``--banks``) the kernel runs at full
+rate up to a result latency of 24 cycles (97.9% at 25, 87.3% at 31). At 6 and 7 banks it
 cannot, because the weights and the other streams need about seven banks at once (97% at 7 banks, 79% at 6). The
 ``workload`` run of the testbench measures ``row_rate_pct`` 100 over 2,048 cycles on RTL commit bc44c57.
 

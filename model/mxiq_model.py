@@ -474,6 +474,8 @@ class KernelSim:
                 banks.add(self.bank(tile))
         return banks
 
+    # The head can issue on a tile, and an instruction completes, in the second cycle after the last row is written
+    # or taken, since the wakeup leaves in the cycle after the write.
     def complete(self, cycle, instr):
         def done():
             instr.completed = True
@@ -586,7 +588,7 @@ class KernelSim:
             self.credits["st"] += 1
             self.transfers["st"].append(t)
             if row == ROWS - 1:
-                self.complete(t + 1, op.instr)
+                self.complete(t + 2, op.instr)
 
         # result port: the skid can take one more row
         expecting = any(op.results_expected < ROWS for op in self.writer)
@@ -629,15 +631,15 @@ class KernelSim:
             op.rows_written += 1
             if op.rows_written == ROWS:
                 self.load.remove(op)
-                self.wake(t + 1, instr.dst_p)
-                self.complete(t + 1, instr)
+                self.wake(t + 2, instr.dst_p)
+                self.complete(t + 2, instr)
         elif stream == "result":
             self.result_skid.popleft()
             op.rows_written += 1
             if op.rows_written == ROWS:
                 self.writer.popleft()
-                self.wake(t + 1, instr.dst_p)
-                self.complete(t + 1, instr)
+                self.wake(t + 2, instr.dst_p)
+                self.complete(t + 2, instr)
 
     def run(self, cycles):
         for t in range(cycles):
